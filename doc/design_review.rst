@@ -1,0 +1,244 @@
+=========================
+Dundeen-CBC design review
+=========================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before design work began, against the requirements alone.
+Each finding below is a failing case that was worked through the plan step by step,
+and the plan was changed as stated. A finding is high when it breaks the integrity
+rule, loses a tag or deadlocks the block, medium when it breaks a stated target or
+leaves a check without effect, and low when it blocks an implementation step. The
+last column names the testbench run or the check that covers the finding.
+
+The findings on ordinary operation are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A store hit wrote only the word macro and never marked the line dirty. A
+       clean line whose tag had been cleared was evicted without writeback, and a
+       refill brought tag 1 back under plain data. A directory write for the dirty
+       bit would have been overwritten by the next request's stale row.
+     - high
+     - Dirty and LRU bits are flip-flops. The directory is written only by fills
+       and the walkers, and a request at X behind a fill reads it again.
+     - ``test=ordering`` (clearing store to a clean line, eviction by two misses,
+       CLOAD after refill returns 0), ``make model``
+   * - O2
+     - With the word read at edge 6 and the write at edge 7, the next request's
+       read fell on the write edge, or a tag-setting store merged into a word read
+       before an earlier clear had been written.
+     - high
+     - Word read at edge 5, write at edge 6, next word access at edge 7 at the
+       earliest.
+     - ``test=ordering`` (back-to-back clearing and tag-setting stores to one
+       word), ``make model``
+   * - O3
+     - A CLOAD's entry took its bit only when the word read returned, after a
+       clear from the bank's next store had already passed, so the load returned
+       tag 1 for data that the store had written.
+     - high
+     - The entry is created with its bit set and clears act at once. The word bit
+       is ANDed in later, so a clear wins.
+     - ``test=ordering`` (CLOAD, then a clearing store on the next cycle, load
+       completed after the store), ``make model``
+   * - O4
+     - A workload of CLOADs alone cannot reach four per cycle, since 32 credits
+       and one response per cycle allow at most one. The virus reaches two stores
+       per cycle, not four.
+     - medium
+     - The throughput phase sends one CLOAD and three LOADs per cycle to four
+       banks. The virus store rate is reported with the IR result.
+     - ``test=workload`` (``checked_per_cycle`` of 4.0 and the virus store rate)
+   * - O5
+     - A store over several granules was compared only on its first granule, so a
+       CLOAD of granule 2 under a 64-byte store kept tag 1. A tag-setting store
+       that also clears other granules was not treated as a clearing write.
+     - medium
+     - The compare uses the line address with the mask of granules written
+       without a store-tag flag.
+     - ``test=ordering`` (64-byte store under a CLOAD of each granule, mixed
+       flags), ``test=random``
+
+The findings on limits, errors and mode changes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset dropped the dirty tag words, and a refill after it returned
+       tag 1 for a granule that a store had cleared. Keeping a parity set
+       poisoned only until a reset had the same gap.
+     - high
+     - The window closes at a core reset. CLOADs return tag 0 and tag-setting
+       stores are poisoned until TT_BASE and WINDOW are written again.
+     - ``test=reset`` (reset after clearing stores, CLOAD in the first cycle after
+       the ports reopen returns 0)
+   * - L2
+     - A fill queued across a core reset answered a new fill of the same bank with
+       another line's word. Responses of old CLOADs returned credits that were
+       never taken, allowing 52 loads against 32 entries. A request was accepted at
+       the edge at which the port register took its reset.
+     - high
+     - Epoch bit in the tag-table ID, with stale fills dropped. A credit returns
+       only when a response finds its entry. Ready outputs fall with the reset,
+       as amended by R5.
+     - ``test=reset`` (reset with a fill and 20 CLOADs outstanding, stale
+       responses after release, valid held through the reset), ``test=tracker``
+   * - L3
+     - A WINDOW write took effect with a CLOAD in flight. A plain store to that
+       granule, now outside the window, did not clear the entry, and the load
+       returned tag 1 with the store's data.
+     - high
+     - Every unpoisoned STORE runs the clearing compare, inside the window or not.
+     - ``test=config`` (window moved across MBIST with a CLOAD open, late
+       response)
+   * - L4
+     - Holding ``scan_en`` at 1 in shift mode stops the rising edge of every ASAP7
+       clock gate in the timer. Shift hold was never repaired and the ``scan_en``
+       net was timed in no mode.
+     - medium
+     - The shift constraints hold only ``test_mode``. ``scan_en`` stays free with
+       its 25% budget.
+     - Sign-off timing of the shift mode after hold repair,
+       ``scripts/scan_shift.py``
+   * - L5
+     - A TAP with synchronous reset needs TCK edges, so with ``tck`` parked the
+       MBIST start was unknown, or 1 from an all-ones start, and the block ran
+       MBIST instead of traffic. A TAP released through a synchronizer lost the
+       host's first TMS edges. A start level that survived a core reset started
+       MBIST again.
+     - medium
+     - TAP state, instruction and MBIST control registers are reset
+       asynchronously by ``trst_n`` and kept off the chains. MBIST starts only on
+       a rise of the start seen after the core's own reset.
+     - ``scripts/xcheck_icarus.sh`` with ``tck`` parked, ``test=mbist`` (gate level
+       from all ones, JTAG from the first edge after ``trst_n``), ``test=reset``
+       (core reset during MBIST)
+
+The findings on budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The fakeram Liberty files give each macro 2.85 mW of placeholder clock-pin
+       power, and the required estimates were added on top, so the IR check would
+       have carried 35.6 mW of macro power instead of 12.8 mW.
+     - high
+     - Sign-off reads run-time Liberty copies without internal power, made by a
+       committed script, and adds the estimates.
+     - Sign-off IR run on ``test=workload``, macro power of 12.8 mW in the virus
+       window
+   * - B2
+     - The logic budget of 790 ps left out skew, clock derate and the macro setup.
+       A lane-to-bank path across the die has about 680 ps, and a path into a macro
+       about 650 ps.
+     - medium
+     - Budgets derived again, as in Section 15 of the specification.
+     - ``signoff run --early`` on the placed design, sign-off timing at SS with
+       scan flip-flops and clock gates
+   * - B3
+     - The clock trunk from the corner was planned on M7, which is vertical in
+       ASAP7, so its westward leg could not use it, and M6 was taken by straps over
+       banks 2 and 3.
+     - low
+     - Trunk north on M7 in an east strip, then west on M6 in a channel where the
+       straps are cut.
+     - ``scripts/check_clock.py`` (insertion at most 350 ps, skew at most 80 ps,
+       every sink)
+   * - B4
+     - With the first bump at (25, 25) um, the east column at x = 175 um overhung
+       a 180 um outline by 3 um.
+     - low
+     - Bump grid centred on the block, feed points only over the die.
+     - ``scripts/check_floorplan.py`` (power sources against the bump map)
+
+2 Second review
+===============
+
+The amended plan was reviewed again in the same way. The cases found and the fixes
+adopted are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A CLOAD poisoned at its bank kept the credit that it took at stage C, and a
+       poisoned CLOAD that took an entry could return a set tag. Credits leaked
+       until the lanes stalled.
+     - high
+     - A poisoned CLOAD takes no entry. A credit taken at stage C returns when the
+       CLOAD leaves its bank poisoned. Poisoned STOREs stay out of the clearing
+       compare. A response that finds no entry returns tag 0 and no credit.
+     - ``test=tracker`` (credit count after parity-poisoned CLOADs),
+       ``test=errors``
+   * - R2
+     - Moving WINDOW to another region and back revived the tags of granules that
+       had been overwritten, without clearing, while they lay outside it.
+     - high
+     - TT_BASE and WINDOW are accepted once per core reset or MBIST end. A later
+       write is poisoned FORMAT.
+     - ``test=config`` (second writes refused, window unchanged)
+   * - R3
+     - An ordinary STORE to the tag table in memory could write a word with tags
+       set, and a later fill brought them into the cache.
+     - high
+     - Every LOAD, CLOAD or STORE that touches [TT_BASE, TT_BASE + 2^41) while the
+       window is open is poisoned TAGS.
+     - ``test=errors`` (requests at both ends of the table)
+   * - R4
+     - A flush after a directory parity error wrote the set's tag word back to an
+       address formed from the corrupt tag, overwriting another block's tags.
+     - high
+     - The flush walker checks parity and neither writes back nor invalidates a
+       set with an error. MBIST always ends in the core-reset configuration state
+       with the window closed.
+     - ``test=errors`` (corrupted directory, then FLUSH), ``test=mbist``
+   * - R5
+     - The asynchronous assertion of ``rst_n`` reached synchronous-reset
+       flip-flops without synchronization, so some could enter reset a cycle
+       before others, and a port could accept a transfer in a cycle in which the
+       logic behind it was in reset.
+     - medium
+     - Both edges of ``rst_n`` are synchronized. Every ready output drops with the
+       synchronized reset, in the cycle in which the logic behind it is reset. This
+       replaces the earlier rule that every ready falls in the cycle in which
+       ``rst_n`` is asserted.
+     - ``test=reset`` (valid held through the reset, access in the first cycle
+       after), ``scripts/xcheck_icarus.sh``
+   * - R6
+     - An access that crossed a 64-byte line, or a misaligned CLOAD, touched two
+       tag words, and only the first was updated or read, so a written granule in
+       the second line kept its tag.
+     - high
+     - The lane poisons with FORMAT every access that crosses a 64-byte line and
+       every CLOAD that is not 16 bytes and aligned.
+     - ``test=errors`` (line-crossing LOAD, CLOAD and STORE, misaligned CLOAD)
