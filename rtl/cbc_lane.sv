@@ -142,14 +142,17 @@ module cbc_lane
   // instead of being shifted down, corrected and shifted back. high_mask marks
   // those bits, and the carry and borrow into each bit come from a log-depth
   // prefix AND over the cursor with the bits below E+14 forced to pass.
+  // Stage D registers the uncorrected base and top with the bits that the
+  // correction inverts, and the inversion is applied at the start of stage C.
   logic [64:0] cursor_full;
   logic [64:0] high_mask;
   logic [64:0] carry_chain;
   logic [64:0] borrow_chain;
-  logic [64:0] base_shifted;
-  logic [64:0] top_shifted;
-  logic [64:0] base_full;
-  logic [64:0] top_full;
+  logic [64:0] cursor_high;
+  logic [64:0] base_plain;
+  logic [64:0] top_plain;
+  logic [64:0] base_flip;
+  logic [64:0] top_flip;
 
   assign cursor_full = {1'b0, cursor};
 
@@ -172,11 +175,11 @@ module cbc_lane
     end
   end
 
-  assign base_shifted = 65'(base_bits) << exponent;
-  assign top_shifted  = 65'(top_bits) << exponent;
-
-  assign base_full = (high_mask & (cursor_full ^ ({65{base_up}} & carry_chain) ^ ({65{base_down}} & borrow_chain))) | base_shifted;
-  assign top_full  = (high_mask & (cursor_full ^ ({65{top_up}} & carry_chain) ^ ({65{top_down}} & borrow_chain))) | top_shifted;
+  assign cursor_high = high_mask & cursor_full;
+  assign base_plain  = cursor_high | (65'(base_bits) << exponent);
+  assign top_plain   = cursor_high | (65'(top_bits) << exponent);
+  assign base_flip   = high_mask & (({65{base_up}} & carry_chain) | ({65{base_down}} & borrow_chain));
+  assign top_flip    = high_mask & (({65{top_up}} & carry_chain) | ({65{top_down}} & borrow_chain));
 
   // --------------------------------------------------------------------------
   // Stage D: request fields
@@ -278,21 +281,34 @@ module cbc_lane
   // Stage D register
   // --------------------------------------------------------------------------
 
+  logic        static_poison;
+  logic        entry_lookup;
+  logic        entry_store;
+
+  assign static_poison = entry_cause != CAUSE_NONE;
+  assign entry_lookup  = in_window & (is_cload | is_store) & ~static_poison & ~tags_fault;
+  assign entry_store   = is_store & ~static_poison & ~tags_fault;
+
   logic        d_valid;
   logic [2:0]  d_op;
   logic [51:0] d_addr;
   logic [5:0]  d_len;
   logic [7:0]  d_id;
-  logic [3:0]  d_stag;
-  logic [63:0] d_base;
-  logic [64:0] d_top;
+  logic [63:0] d_base_plain;
+  logic [64:0] d_top_plain;
+  logic [63:0] d_base_flip;
+  logic [64:0] d_top_flip;
   logic        d_exp_small;
   logic [5:0]  d_last;
-  logic [3:0]  d_written;
   logic [2:0]  d_static_cause;
+  logic        d_static_poison;
+  logic        d_tags_fault;
   logic        d_access;
   logic        d_lookup;
-  logic        d_tags_fault;
+  logic        d_store;
+  logic        d_credit;
+  logic [3:0]  d_written;
+  logic [3:0]  d_stag;
   logic        d_move;
   logic        c_free;
 
@@ -308,20 +324,25 @@ module cbc_lane
 
   always_ff @(posedge clk) begin
     if (in_ready & in_valid) begin
-      d_op           <= in_op;
-      d_addr         <= in_addr;
-      d_len          <= in_len;
-      d_id           <= in_id;
-      d_stag         <= in_stag;
-      d_base         <= base_full[63:0];
-      d_top          <= top_full;
-      d_exp_small    <= exponent < 6'd51;
-      d_last         <= line_last[5:0];
-      d_written      <= granule_written;
-      d_static_cause <= entry_cause;
-      d_access       <= access_op;
-      d_lookup       <= in_window & (is_cload | is_store);
-      d_tags_fault   <= tags_fault;
+      d_op            <= in_op;
+      d_addr          <= in_addr;
+      d_len           <= in_len;
+      d_id            <= in_id;
+      d_base_plain    <= base_plain[63:0];
+      d_top_plain     <= top_plain;
+      d_base_flip     <= base_flip[63:0];
+      d_top_flip      <= top_flip;
+      d_exp_small     <= exponent < 6'd51;
+      d_last          <= line_last[5:0];
+      d_static_cause  <= entry_cause;
+      d_static_poison <= static_poison;
+      d_tags_fault    <= tags_fault;
+      d_access        <= access_op;
+      d_lookup        <= entry_lookup;
+      d_store         <= entry_store;
+      d_credit        <= entry_lookup & is_cload;
+      d_written       <= granule_written & {4{entry_store}};
+      d_stag          <= in_stag & {4{entry_lookup & is_store}};
     end
   end
 
@@ -329,35 +350,44 @@ module cbc_lane
   // Stage C: bounds and cause
   // --------------------------------------------------------------------------
 
+  // Only bounds_fault is decided here. Every other cause and every field that
+  // a poison clears was settled at stage D, so the compare trees are followed
+  // by one gate on each field.
+  logic [63:0] base;
+  logic [64:0] top;
   logic        top_fix;
-  logic [64:0] top_checked;
+  logic        top_upper;
+  logic        below_base;
+  logic        within_top;
   logic        bounds_fault;
   logic        poison;
   logic [2:0]  cause;
-  logic        lookup;
-  logic        store_ok;
   cbc_req_t    checked;
 
-  assign top_fix      = d_exp_small & ((d_top[64:63] - {1'b0, d_base[63]}) > 2'd1);
-  assign top_checked  = {d_top[64] ^ top_fix, d_top[63:0]};
-  assign bounds_fault = d_access & (greater({1'b0, d_base}, {13'd0, d_addr}) | ~greater(top_checked, {13'd0, d_addr[51:6], d_last}));
+  assign base = d_base_plain ^ d_base_flip;
+  assign top  = d_top_plain ^ d_top_flip;
+
+  // The request address has 52 bits, so the bits of base and top above them
+  // enter the result through an OR beside each tree.
+  assign top_fix    = d_exp_small & ((top[64:63] - {1'b0, base[63]}) > 2'd1);
+  assign top_upper  = (top[64] ^ top_fix) | (top[63:52] != 12'd0);
+  assign below_base = (base[63:52] != 12'd0) | greater({13'd0, base[51:0]}, {13'd0, d_addr});
+  assign within_top = top_upper | greater({13'd0, top[51:0]}, {13'd0, d_addr[51:6], d_last});
+
+  assign bounds_fault = d_access & (below_base | ~within_top);
+  assign poison       = d_static_poison | d_tags_fault | bounds_fault;
 
   always_comb begin
-    poison = 1'b1;
-    cause  = d_static_cause;
-    if (d_static_cause != CAUSE_NONE) begin
+    if (d_static_poison) begin
       cause = d_static_cause;
     end else if (bounds_fault) begin
       cause = CAUSE_BOUNDS;
     end else if (d_tags_fault) begin
       cause = CAUSE_TAGS;
     end else begin
-      poison = 1'b0;
+      cause = CAUSE_NONE;
     end
   end
-
-  assign lookup   = ~poison & d_lookup;
-  assign store_ok = ~poison & (d_op == OP_STORE);
 
   always_comb begin
     checked        = '0;
@@ -367,11 +397,11 @@ module cbc_lane
     checked.id     = d_id;
     checked.poison = poison;
     checked.cause  = cause;
-    checked.lookup = lookup;
-    checked.clear  = store_ok;
-    checked.wmask  = d_written & {4{store_ok}};
-    checked.stag   = d_stag & {4{lookup & store_ok}};
-    checked.credit = lookup & (d_op == OP_CLOAD);
+    checked.lookup = d_lookup & ~bounds_fault;
+    checked.clear  = d_store & ~bounds_fault;
+    checked.wmask  = d_written & {4{~bounds_fault}};
+    checked.stag   = d_stag & {4{~bounds_fault}};
+    checked.credit = d_credit & ~bounds_fault;
   end
 
   // --------------------------------------------------------------------------

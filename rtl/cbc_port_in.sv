@@ -57,6 +57,11 @@ module cbc_port_in
   logic              accepted;
   logic [1:0]        count_next;
   logic              cfg_accepted;
+  logic              skid_head_next;
+  logic [6:0]        skid_exponent_next [2];
+  logic [6:0]        head_exponent_next;
+  logic [6:0]        head_exponent;
+  logic [127:0]      head_cap;
 
   // --------------------------------------------------------------------------
   // Port register
@@ -126,7 +131,42 @@ module cbc_port_in
     end
   end
 
-  assign {out_op, out_addr, out_len, out_id, out_stag, out_cap, out_cap_tag} = head_data;
+  // --------------------------------------------------------------------------
+  // Head exponent
+  // --------------------------------------------------------------------------
+
+  // The exponent fields of the head request (cap bits 90, 80:78 and 66:64)
+  // have a register of their own, loaded with the next head's fields, so that
+  // the lane's exponent decode starts at a flip-flop and not behind the
+  // bypass multiplexer. Every other field comes through the multiplexer.
+  function automatic logic [6:0] exponent_fields(input logic [127:0] cap);
+    return {cap[90], cap[80:78], cap[66:64]};
+  endfunction
+
+  always_comb begin
+    skid_exponent_next[0] = exponent_fields(skid_data[0][128:1]);
+    skid_exponent_next[1] = exponent_fields(skid_data[1][128:1]);
+    if (push) begin
+      skid_exponent_next[skid_head ^ skid_count[0]] = exponent_fields(port_data[128:1]);
+    end
+    skid_head_next = skid_head ^ (pop & (skid_count != 2'd0));
+    if (!rst_n || (count_next == 2'd0)) begin
+      head_exponent_next = exponent_fields(req_cap);
+    end else begin
+      head_exponent_next = skid_exponent_next[skid_head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_exponent <= head_exponent_next;
+  end
+
+  assign head_cap = head_data[128:1];
+
+  assign {out_op, out_addr, out_len, out_id, out_stag} = head_data[WIDTH-1:129];
+  assign out_cap_tag = head_data[0];
+  assign out_cap     = {head_cap[127:91], head_exponent[6], head_cap[89:81], head_exponent[5:3],
+                        head_cap[77:67], head_exponent[2:0], head_cap[63:0]};
 
   // --------------------------------------------------------------------------
   // Registered ready
@@ -155,6 +195,8 @@ module cbc_port_in
     if (rst_n) begin
       assert (!(push && (skid_count == 2'd2)))
         else $error("cbc_port_in: skid buffer overflow");
+      assert (!((skid_count != 2'd0) || port_valid) || (head_exponent == exponent_fields(head_data[128:1])))
+        else $error("cbc_port_in: head exponent differs from the head request");
     end
   end
 
