@@ -169,7 +169,8 @@ module cbc_config
     end else begin
       state       <= state_next;
       flush_start <= start_flush;
-      if (state_next == TEST_FLUSH) begin
+      // mbist_request is still high in the first cycle of TEST
+      if ((state_next == TEST_FLUSH) | (state == TEST)) begin
         mbist_pending <= 1'b0;
       end else if (mbist_request) begin
         mbist_pending <= 1'b1;
