@@ -373,6 +373,7 @@ module cbc_bank
 
   checked_t    out_slot [2];
   logic        out_head;
+  logic [1:0]  out_poison;
   logic        out_tail;
   logic        out_pop;
   checked_t    checked;
@@ -397,6 +398,17 @@ module cbc_bank
     end
   end
 
+  // The poison flags are reset so that chk_poison is known from reset on,
+  // before the first request has loaded a slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_poison[0] <= 1'b0;
+      out_poison[1] <= 1'b0;
+    end else if (decides) begin
+      out_poison[out_tail] <= checked.poison;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_head  <= 1'b0;
@@ -412,7 +424,7 @@ module cbc_bank
   assign chk_addr   = out_slot[out_head].addr;
   assign chk_len    = out_slot[out_head].len;
   assign chk_id     = out_slot[out_head].id;
-  assign chk_poison = out_slot[out_head].poison;
+  assign chk_poison = out_poison[out_head];
   assign chk_cause  = out_slot[out_head].cause;
 
   // --------------------------------------------------------------------------

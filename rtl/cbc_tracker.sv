@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cbc_tracker #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

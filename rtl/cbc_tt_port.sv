@@ -126,8 +126,10 @@ module cbc_tt_port (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tt_req_valid <= 1'b0;
+      tt_req_write <= 1'b0;
     end else if (load) begin
       tt_req_valid <= 1'b1;
+      tt_req_write <= chosen_write;
     end else if (tt_req_ready) begin
       tt_req_valid <= 1'b0;
     end
@@ -135,7 +137,6 @@ module cbc_tt_port (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      tt_req_write <= chosen_write;
       tt_req_addr  <= {tt_base + 40'(chosen_word[37:9]), chosen_word[8:0], 3'b000};
       tt_req_id    <= {epoch, chosen_bank};
       tt_req_data  <= chosen_data;

@@ -5,7 +5,7 @@
 module dundeen_cbc
   import cbc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -38,7 +38,7 @@ package cbc_tb_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int        TRACKER_DEPTH = 32;
+  localparam int        TRACKER_DEPTH = 16;
   localparam int        INIT_CYCLES   = 128;
   localparam bit [51:0] TT_BASE       = 52'h3_4000_0000_0000;
   localparam bit [3:0]  REGION        = 4'h3;

@@ -2036,9 +2036,10 @@ module dundeen_cbc_tb;
     end
     wait_quiet();
 
-    // 20 CLOADs outstanding and a fill held at the scheduler
+    // CLOADs outstanding and a fill held at the scheduler; four credits stay
+    // free for the missing CLOAD and the one offered through the reset
     rsp_hold = 1'b1;
-    for (int n = 0; n < 20; n++) begin
+    for (int n = 0; n < TRACKER_DEPTH - 4; n++) begin
       send(n % 4, cload(address(REGION, 29'h2, 7'h30, 2'(n % 4), 4'h1, 6'(16 * (n / 4 % 4)))), id);
       held_loads.push_back(id);
     end
