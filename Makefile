@@ -1,0 +1,149 @@
+# ============================================================================
+# Makefile    build targets of dundeen_cbc
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN_JSON ?= design.json
+FLOW_OUT    ?= build/flow
+
+include flow/config.mk
+
+# ============================================================================
+# Design
+# ============================================================================
+
+design_field = $(shell python3 -c 'import json; v = json.load(open("$(DESIGN_JSON)"))["$(1)"]; print(" ".join(v) if isinstance(v, list) else v)')
+
+FLOW_TOP      := $(call design_field,top)
+FLOW_SOURCES  := $(call design_field,files)
+FLOW_INCLUDES := $(call design_field,inc)
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+LIB_DIR := build/flow/lib
+vt_tag   = $(patsubst %VT,%,$(1))
+kit_libs = $(foreach vt,$(FLOW_VT),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+             AO_$(vt)_$(1)_nldm_211120.lib INVBUF_$(vt)_$(1)_nldm_220122.lib \
+             OA_$(vt)_$(1)_nldm_211120.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib \
+             SEQ_$(vt)_$(1)_nldm_220123.lib))
+
+FLOW_LIBS_SS       := $(call kit_libs,SS)
+FLOW_LIBS_FF       := $(call kit_libs,FF)
+FLOW_FLOP_LIB      := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(FLOW_VT))_SS_nldm_220123.lib
+FLOW_MACRO_LIBS    := $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+FLOW_MACRO_LIBS_SS := $(foreach macro,$(FLOW_MACROS),$(LIB_DIR)/$(macro)_ss.lib)
+FLOW_MACRO_LIBS_FF := $(foreach macro,$(FLOW_MACROS),$(LIB_DIR)/$(macro)_ff.lib)
+FLOW_MACRO_LEFS    := $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_CELL_LEFS     := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+$(LIB_DIR)/asap7sc7p5t_%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(PLATFORM_DIR)/lib/NLDM/$(@F).gz ]; then zcat $(PLATFORM_DIR)/lib/NLDM/$(@F).gz > $@; \
+	else cp $(PLATFORM_DIR)/lib/NLDM/$(@F) $@; fi
+
+# The macros' single typical view is loaded at both corners, which needs a
+# copy under a library name of its own for each.
+$(LIB_DIR)/%_ss.lib $(LIB_DIR)/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *$* *)/library($*_ss)/' $< > $(LIB_DIR)/$*_ss.lib
+	sed 's/^library *( *$* *)/library($*_ff)/' $< > $(LIB_DIR)/$*_ff.lib
+
+# ============================================================================
+# Flow
+# ============================================================================
+
+export FLOW_TOP FLOW_SOURCES FLOW_INCLUDES FLOW_OUT PLATFORM_DIR TECH_LEF FLOW_MACROS
+export FLOW_LIBS_SS FLOW_LIBS_FF FLOW_FLOP_LIB FLOW_MACRO_LIBS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF
+export FLOW_MACRO_LEFS FLOW_CELL_LEFS
+export SYNTH_DELAY_PS SYNTH_DONT_USE SYNTH_PARAMETERS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTANCE
+export SCAN_SKIP MBIST_SELECT_PIN PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS
+
+OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
+NETLIST  := $(FLOW_OUT)/synth/$(FLOW_TOP).v
+STAGE_DB  = $(FLOW_OUT)/$(1)/$(FLOW_TOP).odb
+MODES    := func mbist shift
+
+# Run a tool with its output in a log, show the log's end if it fails, and
+# print the stage's run time.
+logged = start=$$(date +%s); $(2) > $(1) 2>&1 || { tail -n 25 $(1); exit 1; }; \
+         echo "$(1): $$(( $$(date +%s) - start )) s"
+
+# Each stage's settings go to a file that is rewritten only when a value
+# changes, so that make restarts at the first stage whose settings moved.
+define stage_settings
+$(FLOW_OUT)/$(1)/settings: FORCE
+	@mkdir -p $$(@D)
+	@echo '$$(foreach name,$(2),$$(name)=$$($$(name)))' | cmp -s - $$@ || \
+	  echo '$$(foreach name,$(2),$$(name)=$$($$(name)))' > $$@
+endef
+$(eval $(call stage_settings,synth,FLOW_VT SYNTH_DELAY_PS SYNTH_DONT_USE SYNTH_PARAMETERS FLOW_SOURCES))
+$(eval $(call stage_settings,floorplan,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTANCE SCAN_SKIP))
+$(eval $(call stage_settings,scan,SCAN_SKIP))
+$(eval $(call stage_settings,pdn,MACRO_HALO))
+$(eval $(call stage_settings,place,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS MBIST_SELECT_PIN SYNTH_DONT_USE))
+
+.PHONY: synth floorplan scan pdn place power-sources check-floorplan clean-flow FORCE
+
+synth:     $(NETLIST)
+floorplan: $(call STAGE_DB,floorplan)
+scan:      $(call STAGE_DB,scan)
+pdn:       $(call STAGE_DB,pdn)
+place:     $(call STAGE_DB,place) $(foreach mode,$(MODES),$(FLOW_OUT)/place/timing_$(mode).rpt) \
+           $(FLOW_OUT)/place/$(FLOW_TOP).png
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(NETLIST): flow/synth.tcl $(FLOW_OUT)/synth/settings $(FLOW_SOURCES) $(DESIGN_JSON) $(FLOW_LIBS_SS)
+	$(call logged,$(@D)/synth.log,yosys -c flow/synth.tcl)
+
+$(call STAGE_DB,floorplan): flow/floorplan.tcl flow/load.tcl $(FLOW_OUT)/floorplan/settings $(NETLIST) \
+                            $(FLOW_LIBS_FF) $(FLOW_MACRO_LIBS_SS) $(FLOW_MACRO_LIBS_FF)
+	$(call logged,$(@D)/floorplan.log,$(OPENROAD) flow/floorplan.tcl)
+
+$(call STAGE_DB,scan): flow/scan_swap.tcl $(FLOW_OUT)/scan/settings $(call STAGE_DB,floorplan)
+	$(call logged,$(@D)/scan.log,$(OPENROAD) flow/scan_swap.tcl)
+
+$(call STAGE_DB,pdn): flow/pdn.tcl flow/load.tcl $(FLOW_OUT)/pdn/settings $(call STAGE_DB,scan)
+	$(call logged,$(@D)/pdn.log,$(OPENROAD) flow/pdn.tcl)
+
+$(call STAGE_DB,place): flow/place.tcl flow/load.tcl constraints/func.sdc $(FLOW_OUT)/place/settings $(call STAGE_DB,pdn)
+	$(call logged,$(@D)/place.log,$(OPENROAD) flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# A mode's report fails on an unconstrained endpoint, an input without a delay
+# or a constraint that matches nothing.
+$(FLOW_OUT)/place/timing_%.rpt: flow/report.tcl flow/load.tcl constraints/%.sdc $(call STAGE_DB,place)
+	$(call logged,$(FLOW_OUT)/place/report_$*.log,MODE=$* $(OPENROAD) flow/report.tcl)
+	! grep -E "^Warning: There (is|are)|STA-[0-9]+\] .*not found\.?$$" $(FLOW_OUT)/place/report_$*.log
+
+$(FLOW_OUT)/place/$(FLOW_TOP).png: flow/picture.tcl flow/picture.py $(call STAGE_DB,place)
+	$(call logged,$(FLOW_OUT)/place/picture.log,$(OPENROAD) flow/picture.tcl)
+	PICTURE_BOXES=$(FLOW_OUT)/place/boxes.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+
+power-sources: $(FLOW_OUT)/pdn/power_sources.toml
+
+$(FLOW_OUT)/pdn/power_sources.toml: scripts/bump_sources.py $(call STAGE_DB,pdn)
+	openroad -python -exit -no_splash scripts/bump_sources.py $(call STAGE_DB,pdn) $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/dundeen_cbc.toml
+
+check-floorplan: $(call STAGE_DB,place)
+	openroad -python -exit -no_splash scripts/check_floorplan.py $(call STAGE_DB,place) $(SIGNOFF_CONFIG)
+
+clean-flow:
+	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place)

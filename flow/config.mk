@@ -1,0 +1,74 @@
+# ============================================================================
+# config.mk    flow settings of dundeen_cbc
+# ============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Run control
+# ----------------------------------------------------------------------------
+
+FLOW_THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT first: it gives the flip-flops and the clock buffers (SDFHx1 clock-to-output of the budgets).
+FLOW_VT       ?= LVT RVT SLVT
+FLOW_MACROS   ?= fakeram_256x64 fakeram7_128x64
+TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Delay target of abc in ps
+SYNTH_DELAY_PS   ?= 943
+# Scan flops are swapped in after the floorplan, and clock gates come from cbc_clock_gate.
+SYNTH_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Parameters of the top, as NAME=VALUE.
+SYNTH_PARAMETERS ?=
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+CORE_UTILIZATION ?= 0.54
+CORE_ASPECT      ?= 1.7
+# Core inset from the die edge in um, room for the pins' access and the edge taps.
+CORE_MARGIN      ?= 1.08
+# Row keep-out around each macro in um: pin access on M4 and the macro grid's straps.
+MACRO_HALO       ?= 2.16
+# East strip free of macros for the clock entry and the test wiring.
+EAST_STRIP       ?= 10.0
+# Taps 25 um apart keep every cell inside the kit's 30 um well-tap rule.
+TAP_DISTANCE     ?= 25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Output of the MBIST select register, held by case analysis in func.sdc and mbist.sdc.
+# A register that drives an output port takes the port's name.
+MBIST_SELECT_PIN ?= u_mbist.select_reg/QN
+
+# Reset synchronizers stay unscanned, as do the TAP's asynchronously reset flops.
+SCAN_SKIP ?= *reset_stage*
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+
+# Below the stock 0.6, to leave the bank channels room for hold and macro-pin buffers.
+PLACE_DENSITY      ?= 0.58
+# M1 carries the cell pins and M8 and M9 carry power only.
+SIGNAL_LAYERS      ?= M2-M7
+# Clock nets stay off the crowded lower layers.
+CLOCK_LAYERS       ?= M4-M7
+# Setup margin in ps kept by repair for the clock tree and extraction to come.
+SETUP_SLACK_MARGIN ?= 20
+# Percent of violating endpoints repaired at placement. Only the worst path is
+# repaired here, and TNS is left to the repair after the clock tree, to keep
+# the CI run short.
+SETUP_REPAIR_TNS   ?= 0

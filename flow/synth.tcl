@@ -1,0 +1,78 @@
+# ============================================================================
+# synth.tcl    Yosys synthesis of dundeen_cbc at the slow corner
+# ============================================================================
+
+yosys -import
+
+set top      $::env(FLOW_TOP)
+set out      $::env(FLOW_OUT)/synth
+set libs     $::env(FLOW_LIBS_SS)
+set flop_lib $::env(FLOW_FLOP_LIB)
+set dont_use {}
+foreach pattern $::env(SYNTH_DONT_USE) { lappend dont_use -dont_use $pattern }
+set liberty {}
+foreach lib $libs { lappend liberty -liberty $lib }
+set all_liberty $liberty
+foreach lib $::env(FLOW_MACRO_LIBS) { lappend all_liberty -liberty $lib }
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+
+foreach lib [concat $libs $::env(FLOW_MACRO_LIBS)] { read_liberty -lib $lib }
+
+set parameters {}
+foreach assignment $::env(SYNTH_PARAMETERS) { lappend parameters -G $assignment }
+set includes {}
+foreach directory $::env(FLOW_INCLUDES) { lappend includes -I $directory }
+# Assertions are dropped: kept, they reach the netlist as $check cells that
+# no other tool reads.
+read_slang {*}$parameters {*}$includes --keep-hierarchy --ignore-assertions --top $top {*}$::env(FLOW_SOURCES)
+hierarchy -check -top $top
+
+# ----------------------------------------------------------------------------
+# Generic synthesis, by module
+# ----------------------------------------------------------------------------
+
+# Yosys maps adders and comparators to a ripple carry chain by default, which
+# is over 1.8 ns for 64 bits at the slow corner. The Han-Carlson prefix tree
+# takes log2 levels at about half the area of Kogge-Stone.
+synth -top $top -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+synth -top $top -noabc -run fine:
+opt_clean -purge
+
+# Name every flop after the wire bit that it drives, for equivalence and scan.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# ----------------------------------------------------------------------------
+# Mapping
+# ----------------------------------------------------------------------------
+
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt -undriven
+
+# Delay-oriented ABC script. The default one rebuilds carry trees into chains of
+# wide OR gates, 20 levels deep on a 52-bit increment.
+set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&nf,{D};&put;buffer,-p;upsize,{D};dnsize,{D};stime,-p"
+abc -D $::env(SYNTH_DELAY_PS) {*}$liberty {*}$dont_use -script $abc_script
+opt_clean -purge
+
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+splitnets -ports
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+
+# ----------------------------------------------------------------------------
+# Reports and netlist
+# ----------------------------------------------------------------------------
+
+tee -o $out/cells_by_module.rpt stat {*}$all_liberty
+
+flatten
+opt_clean -purge
+check
+tee -o $out/cells.rpt stat {*}$all_liberty
+
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
