@@ -50,7 +50,9 @@ A core reset of Dundeen-CBC alone does not reset the scheduler or the front end.
 Completions that the scheduler took before the reset are valid and are performed.
 Offers that it had not taken are withdrawn without a transfer and must be
 forgotten. Fills that were outstanding may still be answered, and the block drops
-them by their epoch bit. Responses for CLOADs issued before the reset return tag 0.
+them by their epoch bit. The epoch is one bit, so a fill must be answered before
+the second core reset after it was requested; a fill held across two resets would
+be taken as current. Responses for CLOADs issued before the reset return tag 0.
 Requests that the block had accepted but not completed are lost, and the front end
 must treat them as failed. A TAP reset changes nothing on these ports.
 
@@ -65,7 +67,10 @@ ordinary memory that ordinary requests may read and write.
 
 System software reopens the window in these steps:
 
-1. Wait for ``reqN_ready`` to rise after the reset.
+1. Wait for ``reqN_ready`` to rise after the reset, and for the scheduler to have
+   performed every writeback and store that the block sent before the reset. A
+   writeback that lands after the rebuild would restore the tag of a granule that
+   a store cleared while the window was closed.
 2. Rebuild the tag table with ordinary STOREs, so that no granule holds a tag that
    software cannot vouch for.
 3. Make sure that those writes have reached memory. The block orders a CFG only
