@@ -5,7 +5,7 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model model-test vectors vectors-check xcheck function early test
+.PHONY: model model-test vectors vectors-check views xcheck function early test
 
 # ----------------------------------------------------------------------------
 # Models
@@ -27,12 +27,25 @@ vectors-check:
 	cmp tests/cases/check_vectors.hex build/vectors/check_vectors.hex
 
 # ----------------------------------------------------------------------------
+# Macro power views
+# ----------------------------------------------------------------------------
+
+# Sign-off adds the specification's estimate for each macro, so it reads
+# copies of the fakeram Liberty files without their placeholder power.
+VIEW_LIBS := build/views/fakeram_256x64.lib build/views/fakeram7_128x64.lib
+
+views: $(VIEW_LIBS)
+
+build/views/%.lib: scripts/macro_power_views.py
+	python3 scripts/macro_power_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+# ----------------------------------------------------------------------------
 # Bench and sign-off groups
 # ----------------------------------------------------------------------------
 
 xcheck:
 	scripts/xcheck_icarus.sh
 
-function:
+function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)

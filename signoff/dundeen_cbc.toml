@@ -30,13 +30,17 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# Typical views only, without the kit's placeholder power (run-time copies
+# made by make views), since the limits add each macro's estimate.
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib   = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib   = { typical = "build/views/fakeram7_128x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
