@@ -9,10 +9,11 @@ The tag-cache protocol is checked with two Murphi models in ``model/murphi/``,
 run by the explicit-state checker rumur. The message model
 (``cbc_messages.m``) covers the exchange between one bank and the scheduler,
 one transfer per rule. The pipeline model (``cbc_pipeline.m``) covers one
-bank's X, T and W stages, its miss handling and the tracker, one clock edge
-per rule. Both check the integrity rule: no tag is 1 in the cache, the tag
-table or a CLOAD response unless the last write to that granule was a tagged
-capability store.
+bank's X queue, T and W stages, its miss handling and the tracker, one clock
+edge per rule, at the edges at which ``cbc_bank``, ``cbc_tracker`` and
+``cbc_tt_port`` act (Section 4). Both check the integrity rule: no tag is 1 in
+the cache, the tag table or a CLOAD response unless the last write to that
+granule was a tagged capability store.
 
 The models contain the parts listed below.
 
@@ -25,10 +26,12 @@ cbc_messages.m    One bank with one cache slot, its tracker entries, the
                   the scheduler with its tag table and data memory, core
                   reset and the software that rebuilds the table and reopens
                   the window
-cbc_pipeline.m    One bank with stages X, T and W, a directory of one set
-                  and two ways, word macro, dirty and LRU flip-flops, miss
-                  sequencer, tracker entries, credit pool, response lookup
-                  and a tag table behind the tag-table port
+cbc_pipeline.m    One bank with its two-slot X queue, stages T and W, the
+                  update registers behind T, a directory of one set and two
+                  ways, word macro, dirty and LRU flip-flops, miss
+                  sequencer, the fill response register of the tag-table
+                  port, tracker entries, credit pool, the two-stage response
+                  lookup and a tag table behind the tag-table port
 ================  ============================================================
 
 In the message model the scheduler keeps read-after-write and
@@ -39,15 +42,19 @@ the check with an error.
 
 In the pipeline model every rule is one clock edge. Its parameters are the
 inputs of that edge: a new request (CLOAD, plain STORE or tagged STORE of a
-line and granule), a response ID, a fill response and a parity error on the
-lookup that completes at that edge. The parity input is free at every lookup,
-which covers the sticky poisoning of a set as a special case.
+line and granule), a response ID, and either a fill response at the pins or a
+parity error on the lookup decided at that edge. The two never meet, because
+a lookup is decided only while no miss is served. The parity input is free at
+every lookup, which covers the sticky poisoning of a set as a special case.
 
 Each model keeps reference state beside the design, which the design never
 reads: the tag of the last store to each granule, and for each CLOAD whether
 a later clearing store has passed it. A CLOAD response is checked against
 this reference, since the scheduler may run the load at any time between its
-checked request and its response.
+checked request and its response. In the pipeline model the reference of a
+load is taken as held after the edge at which its response is accepted, so every clear of a STORE
+loaded into T at or before that edge must be in the tag, as the interface
+requires.
 
 2 Checks
 ========
@@ -69,11 +76,15 @@ Data       Every tag 1 in the cache slot, a valid way, a written tag word,
 Order      A fill returns the word of the last writeback of that word. A
            CLOAD keeps tag 1 only if no clearing store to its granule passed
            the bank after it.
-Credits    Free credits, credited CLOADs in X and valid entries add up to
-           TRACKER_DEPTH at every edge.
+Credits    Free credits, credited CLOADs in the X queue, a credited CLOAD
+           in T (entry or credit return pending) and valid entries add up
+           to TRACKER_DEPTH at every edge. A response to a CLOAD that took
+           an entry finds it.
 Progress   No state is stuck (stuttering deadlock check), and from every
-           state a state with the bank idle and every load answered can be
-           reached (rumur liveness).
+           state a state with an empty X queue can be reached (rumur
+           liveness). From there the bank, the tracker and the response
+           port drain at edges without requests, so the bank goes idle and
+           every load is answered.
 =========  ===================================================================
 
 3 Sizes and results
@@ -85,7 +96,8 @@ evicts. The pipeline model runs in two configurations. The first has three
 lines of one granule in one set of two ways, so that a third line evicts a
 dirty one. The second has two lines of two granules, so that two stores meet
 in one tag word. One bank is enough, because only the bank that owns a
-granule can send a store that clears it.
+granule can send a store that clears it. The X queue has the two slots of
+the RTL.
 
 The sizes of each run are listed below.
 
@@ -94,88 +106,127 @@ Run                 Lines  Granules  Ways   Tracker entries  Other
 ==================  =====  ========  =====  ===============  ===================
 messages            2      1         1      2                up to 2 resets,
                                                              queues of 2 to 3
-pipeline_evict      3      1         2      2                2 response IDs
-pipeline_granules   2      2         2      2                2 response IDs
+pipeline_evict      3      1         2      2                2 response IDs,
+                                                             X queue of 2
+pipeline_granules   2      2         2      2                2 response IDs,
+                                                             X queue of 2
 ==================  =====  ========  =====  ===============  ===================
 
-The results were taken with ``model/run_models.sh`` (rumur 2025.02.02, four
-threads, verifier compiled with ``cc -O2 -mcx16``). Every run reported
-``No error found``.
+The results below were taken with ``model/run_models.sh`` (rumur 2025.02.02,
+``--threads 4 --pack-state off``, verifier compiled with ``cc -O2 -mcx16``).
+``model/run_models.sh --no-variants`` runs the first three lines only. Every
+run reported ``No error found`` and reached every cover point.
 
 ==================  ==========  ===========  ========
 Run                 States      Rules fired  Time (s)
 ==================  ==========  ===========  ========
-messages            1,973,478   8,848,276    27
-pipeline_evict      1,292,636   22,131,919   169
-pipeline_granules   550,731     12,848,897   97
+messages            1,973,478   8,848,276    33
+pipeline_evict      1,195,463   11,108,909   146
+pipeline_granules   957,300     14,436,378   142
 ==================  ==========  ===========  ========
 
-Most of the pipeline time is spent proving the liveness property after the
-search has finished.
+Most of the pipeline time is spent on the liveness property, which rumur
+proves on one thread after the search has finished. The whole script,
+variants included, took 7 minutes 19 seconds.
 
-Every cover point of each model is reached. They include a stale fill
-dropped, a fill queued behind a writeback of its word, a store run before an
-older load of its word, a reset with a fill outstanding, two resets, a clear
-and a word bit for one entry in one cycle, a request held at X behind a store,
-a parity-poisoned CLOAD and a directory read again after a fill.
+The response IDs form a scalarset, and the LRU bit is left undefined until
+both ways are valid, because it is written by the fill that makes them so.
+The tag-table word of a dirty line is left undefined until its writeback.
+These hold the state count down without removing any behaviour.
 
-4 Cycle contract of the bank and tracker
-========================================
+The cover points of the two models include a stale fill dropped, a fill
+queued behind a writeback of its word, a store run before an older load of
+its word, a reset with a fill outstanding, two resets, a clear and a word bit
+for one entry in one cycle, a request held at X behind a store, a
+parity-poisoned CLOAD and a directory read again after a fill.
 
-The pipeline model fixes the timing below, which the bank and tracker RTL
-must follow. Edges are numbered as in the pipeline of the specification, with
-the request loaded into X at edge 4.
+4 Timing of the bank and tracker
+================================
+
+The pipeline model follows the RTL edge by edge. Edges are numbered as in the
+pipeline of the specification, with the request taken into the X queue at
+edge 4 and loaded into T at edge 5. Every tracker update lands one edge after
+the edge that the specification names for it, and the response lookup reads
+one edge later as well, so the port behaviour of the interface is unchanged.
+
+The normal flow of one request is given below.
 
 =====  =======================================================================
 Edge   Action
 =====  =======================================================================
-4      The request is loaded into X and the directory macro registers its set.
-5      With a hit in the directory data read at edge 4, the request is loaded
-       into the output register (T) and the word macro registers the word
-       address. LRU is set to the other way. A CLOAD creates its tracker entry
-       with tag 1. A STORE sets the dirty bit of its way and sends its clear
-       (line address and the mask of granules written without a store-tag
-       flag) to every entry.
-6      A CLOAD's entry is ANDed with its word bit. A STORE writes the merged
-       word. A clear for the same entry at this edge wins over the word bit.
-7      After an unpoisoned STORE at edge 5, the next request of the bank can
-       be loaded into T at this edge at the earliest.
+4      The request enters the X queue, which accepts whenever it has a free
+       slot, so ``x_ready`` comes from the queue count alone. The directory
+       macro registers the set of the head that X will hold after the edge.
+       This is the arriving request when the queue is empty or the head
+       leaves, and the second slot when the head leaves a full queue.
+5      With a hit in the directory data, the request is loaded into the
+       output register (T) and the word macro registers the word address.
+       The update registers load the hit, the way, the CLOAD's allocation,
+       the STORE's clear and a parity poison.
+6      A STORE writes the merged word. The dirty bit of its way is set and
+       LRU is set to the other way. A CLOAD's tracker entry is created with
+       tag 1 and its word bit is registered. A STORE's clear (line address
+       and the mask of granules written without a store-tag flag) is applied
+       to every matching entry. A parity-poisoned CLOAD returns its credit
+       and takes no entry.
+7      The CLOAD's word bit is ANDed into its entry. A clear at the same
+       edge applies as well, and since both can only clear the bit, the
+       clear wins. After an unpoisoned STORE at edge 5, the next request of
+       the bank can be loaded into T at this edge at the earliest.
 =====  =======================================================================
 
-A request leaves X only at an edge at which the word macro is free. The
-model applies this to every request, poisoned ones included. While a request
-waits at X, the directory is read again at every edge except the edge at
-which a fill writes it.
+A request leaves X only at an edge at which the word macro is free, which
+holds for every request, LOADs and poisoned ones included. A decision at edge
+6 takes LRU and the poisoned-set bit from the update registers, because the
+flip-flops are written only at that edge. The dirty bit has no such bypass.
+It is never read at edge 6, because the only request that sets it is a STORE,
+which holds the word macro for that edge. The model reads the flip-flop
+without a bypass, so this is checked as well. While the head waits, the directory is read again for it at
+every edge except while a miss is served.
 
-A miss is handled in the steps below. A miss is found at edge m in place of
-the load into T, under the same free-macro rule. Victim is the invalid way
+A response accepted at edge n is handled in the steps below.
+
+=====  =======================================================================
+Edge   Action
+=====  =======================================================================
+n      The response is accepted (``rsp_valid`` and ``rsp_ready``).
+n+1    The ID is compared with the entries valid after edge n.
+n+2    The tag of the matching entry as held after edge n+1 is registered
+       on ``rsp_tag``, with ``rsp_tag_valid`` and ``rsp_tag_id``, for one
+       cycle. The entry is freed and its credit returned.
+=====  =======================================================================
+
+A clear of a STORE loaded into T at edge n is applied at edge n+1, so it is
+included in the tag. A word bit lands at edge T+2 and a response can be
+accepted at edge T+1 at the earliest, so the bit is always included too. A
+response that finds no entry returns tag 0 and no credit. The ID of a
+parity-poisoned CLOAD stays in use until the scheduler answers it.
+
+A miss is handled in the steps below. It is found at edge m in place of the
+load into T, under the same free-macro rule. The victim is the invalid way
 (way 0 first), else the LRU way.
 
 =========  ===================================================================
 Edge       Action
 =========  ===================================================================
 m          Dirty victim: its word is read. Clean victim: nothing.
-m+1        Dirty victim: the writeback is sent and its dirty bit is cleared.
-           Clean victim: the fill is requested.
-m+2        Dirty victim: the fill is requested.
-r          The fill response is accepted (r is at least one edge after the
-           request).
-r+1        Word and directory are written, the dirty bit is cleared and LRU
+m+1        Dirty victim: the word is captured and the dirty bit is cleared.
+           Clean victim: the fill request is taken by the tag-table port.
+m+2        Dirty victim: the writeback is taken by the tag-table port.
+m+3        Dirty victim: the fill request is taken.
+p          The fill response is accepted at the pins into the tag-table
+           port's register (p is at least one edge after the request is
+           taken).
+p+1        The bank takes the fill response.
+p+2        Word and directory are written, the dirty bit is cleared and LRU
            is set to the other way. The directory is not read at this edge.
-r+2        The waiting request reads the directory again.
-r+3        The request hits and is loaded into T.
+p+3        The waiting request reads the directory again.
+p+4        The request hits and is loaded into T.
 =========  ===================================================================
 
-A response is handled in three edges. It is accepted at edge n. At edge n+1
-the tag of the matching entry, as held after edge n, is registered, the entry
-is freed and the credit is returned. A clear that arrives at edge n+1 is not
-applied to it, which is safe because the scheduler had read the load's data
-before it sent the response. At edge n+2 rsp_tag_valid, rsp_tag_id and
-rsp_tag are driven for one cycle. A response that finds no entry returns tag
-0 and no credit.
-
-A parity-poisoned CLOAD returns its credit at the edge at which it is loaded
-into T and takes no entry. Its ID stays in use until the scheduler answers it.
+The tag-table port registers its requests, so a request taken at edge e is
+offered on ``tt_req`` from edge e+1. The model takes every transfer at its
+first edge.
 
 5 Decisions
 ===========
@@ -184,22 +235,26 @@ The models needed the decisions below, which the specification did not fix.
 Each is to be written into the specification.
 
 1.  A request leaves X only at an edge at which the word macro is neither
-    written by a store nor by a fill. This holds for poisoned requests too.
-2.  The directory is read again at every edge while a request waits at X.
-    The edge that writes the directory for a fill is the one exception, so
-    the request leaves X three edges after the fill response is accepted.
-3.  The writeback of a dirty victim is sent one edge after the miss, and the
-    fill request one edge later. The dirty bit is cleared when the writeback
-    is sent. The victim stays valid in the directory until the fill
-    overwrites it.
-4.  Dirty and LRU bits change at the edge at which a request is loaded into
-    T, and a fill clears the dirty bit of its way and moves LRU to the other
-    way.
-5.  A tracker entry is created with tag 1 at edge 5, ANDed with the word bit
-    at edge 6, and cleared by any matching clear at or after edge 5. A clear
-    at edge 6 wins over the word bit of the same edge.
-6.  The response lookup reads the entry as held after the acceptance edge
-    and frees it, with its credit, one edge later.
+    written by a store nor by a fill. This holds for every request, LOADs
+    and poisoned requests included.
+2.  The directory is read again at every edge while a request waits at X,
+    except while a miss is served. The edge that writes the directory for a
+    fill is therefore never a read, and the request leaves X four edges
+    after the fill response is accepted at the pins.
+3.  The word of a dirty victim is captured one edge after the miss, its
+    writeback is taken one edge later and the fill request one edge after
+    that. The dirty bit is cleared when the word is captured. The victim
+    stays valid in the directory until the fill overwrites it.
+4.  Dirty, LRU and poisoned-set bits change one edge after the request is
+    loaded into T, and a decision at that edge takes LRU and poison from the
+    update registers. A fill clears the dirty bit of its way and moves LRU
+    to the other way at the edge at which it writes.
+5.  A tracker entry is created with tag 1 one edge after T and ANDed with
+    the word bit one edge later. A clear is applied one edge after the T of
+    its STORE. A clear and a word bit at one edge both apply.
+6.  The response lookup compares the ID one edge after acceptance, reads the
+    tag as held after that edge, and frees the entry with its credit two
+    edges after acceptance.
 7.  A fill response is accepted in every state out of reset. The request
     that missed is replayed only when the checked-request output has room,
     so tt_rsp_ready never depends on chk_ready.
@@ -220,6 +275,12 @@ Decisions 10 and 11 were found as counterexamples against the specification
 as written (variants late fill and early rebuild in Section 7). They belong
 in the integration notes as requirements on the scheduler and on software.
 
+The RTL timing of Section 4 gave no counterexample. The message model has no
+clock and was not changed. A fill response that a core reset clears from the
+tag-table port's register is the same, for the bank, as a response to a miss
+that the reset has ended, and ``rsp_ready`` and ``tt_rsp_ready`` rising two
+edges after the last bank has cleared its directory only lengthen the reset.
+
 6 Left out
 ==========
 
@@ -230,13 +291,20 @@ what is modelled, but each is a place where the RTL can still go wrong.
     and the WINDOW change with a CLOAD in flight. The message model closes
     the window only by a reset.
 *   The lanes, the crossbar and more than one bank. A lane's stage C is
-    merged with X, so a CLOAD takes its credit when it enters X.
+    merged with X, so a CLOAD takes its credit when it enters the X queue.
+    The tracker's choice of a free entry for several banks in one cycle is
+    not modelled, and entries are indexed by response ID.
+*   More than one set, so the bypass of LRU and poison is always taken and
+    the case of an update to another set is not exercised.
 *   Back-pressure on chk_ready and tt_req_ready in the pipeline model. Every
-    transfer there is accepted at its edge.
+    transfer there is accepted at its first edge, so the output queue of the
+    bank never fills.
 *   The sticky poisoned set and err_parity, which are covered by a free
     parity input at every lookup, and directory parity encoding itself.
 *   FLUSH, the init walker, MBIST and the TAP.
-*   Core reset in the pipeline model. It is covered by the message model.
+*   Core reset in the pipeline model. It is covered by the message model,
+    which has no clock, so the port opening two edges after the directory
+    clear is not checked by either model.
 *   Stores that write several granules. The pipeline model writes one
     granule per store, and the message model has one granule per word.
 *   Tracker depths above two, IDs above two, and tag words of more than
@@ -274,9 +342,16 @@ V13   BUG_NO_DIRTY (pipeline)    Data          invariant table tag set only by a
 V14   BUG_POISON_KEEPS_CREDIT    Credits       invariant credits conserved
 V15   BUG_OLD_DIR_DATA           Ownership     fill requested for a line already in the set
 V16   BUG_NO_REREAD              Progress      deadlock
+V17   BUG_EARLY_TAG_READ         Order         CLOAD response with tag 1 for data that a later
+                                               store wrote
 ====  =========================  ============  ==============================================
 
-Each variant failed within two seconds, with traces of 2 to 20 steps. The
+V17 reads the tag at the ID compare, one edge early, so a clear of a STORE
+loaded into T at the accepting edge is lost. In V10 the bit of a CLOAD at edge
+5 arrives at edge 7 together with the clear of a STORE loaded at edge 6, and
+is let win.
+
+Each variant failed within two seconds, with traces of 2 to 24 steps. The
 traces are in ``build/model/NAME.log``. The traces come from a search on four
 threads and are not always the shortest.
 
@@ -308,14 +383,20 @@ No.   Scenario                                                    Expected outco
       reset, plain store outside the window, rebuild and window   testbench must hold the rebuild until the
       write (V8)                                                  writeback has run
 9     CLOAD hit at edge 5, clearing store to the same granule     Tag 0 on the response
-      loaded into T at edge 6, late response (V10)
+      loaded into T at edge 6, response accepted at edge 7 and
+      again later (V10)
 10    Clearing store at edge 5 followed by a CLOAD of the same    CLOAD loaded into T at edge 7 and reads the
       granule waiting at X (V11)                                  cleared word, tag 0
 11    Clearing store to granule 1 and a store to granule 0 of     Store to granule 0 loaded at edge 7, granule 1
       the same tag word on consecutive cycles (V12)               stays 0 in the word
-12    Parity error on TRACKER_DEPTH CLOADs, then more CLOADs      Each poisoned CLOAD returns its credit, no lane
-      (V14)                                                       stalls, responses return tag 0
-13    Miss with a clean and with a dirty victim (V15, V16)        Exactly one fill per miss, the request is
-                                                                  loaded into T three edges after the fill
-                                                                  response
+12    Parity error on TRACKER_DEPTH CLOADs, then more CLOADs      Each poisoned CLOAD returns its credit one edge
+      (V14)                                                       after it leaves X, no lane stalls, responses
+                                                                  return tag 0
+13    Miss with a clean and with a dirty victim (V15, V16)        Exactly one fill per miss, the writeback ahead
+                                                                  of the fill, the request loaded into T four
+                                                                  edges after the fill response is accepted at
+                                                                  the pins
+14    CLOAD of a tagged granule, clearing store to the granule    Tag 0 on the response
+      whose completion is offered on chk in the cycle after the
+      CLOAD's response is accepted (V17)
 ====  ==========================================================  ===============================================

@@ -29,7 +29,7 @@ run() {
         }
     done
 
-    rumur --threads 4 --deadlock-detection stuttering --colour off \
+    rumur --threads 4 --pack-state off --deadlock-detection stuttering --colour off \
         --output "$out/$name.c" "$model" > "$out/$name.rumur.log" 2>&1 &&
         cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread \
             > "$out/$name.cc.log" 2>&1 || {
@@ -101,5 +101,6 @@ run pipeline_no_dirty      cbc_pipeline.m "table tag set only by a tagged store"
 run pipeline_keep_credit   cbc_pipeline.m "credits conserved"                             BUG_POISON_KEEPS_CREDIT=true
 run pipeline_old_dir_data  cbc_pipeline.m "fill requested for a line already in the set"  BUG_OLD_DIR_DATA=true
 run pipeline_no_reread     cbc_pipeline.m "deadlock"                                      BUG_NO_REREAD=true
+run pipeline_early_read    cbc_pipeline.m "CLOAD response with tag 1"                     BUG_EARLY_TAG_READ=true
 
 exit $failed
