@@ -140,8 +140,8 @@ package cbc_tb_pkg;
     return cap;
   endfunction
 
-  // Bounds [base, base + length) with IE = 0. Valid when base[13:11] is not
-  // zero, length is below 4096 and base[13:0] + length stays below 2^14.
+  // Bounds [base, base + length) with IE = 0 and the cursor at the base. The
+  // reference model decodes this exactly for any base and a length below 4096.
   function automatic bit [127:0] cap_small(bit [15:0] perms, bit [63:0] base, int length);
     bit [127:0] cap;
     bit [63:0]  top;
@@ -157,7 +157,7 @@ package cbc_tb_pkg;
   endfunction
 
   function automatic bit small_fits(bit [63:0] base, int length);
-    return base[13:11] != 0 && length < 4096 && (int'(base[13:0]) + length) < 16384;
+    return length > 0 && length < 4096 && base + 64'(length) <= 64'h0010_0000_0000_0000;
   endfunction
 
   // ==========================================================================

@@ -366,6 +366,32 @@ module dundeen_cbc_tb;
   int          pool_lines     = 3;
   int          gen_index [4];
 
+  // Tag-cache model, in bank order
+  typedef struct {
+    bit          valid;
+    bit [28:0]   tag;
+    bit          dirty;
+  } way_t;
+
+  typedef struct {
+    bit          write;
+    bit [37:0]   word;
+    bit [63:0]   data;
+  } tt_entry_t;
+
+  way_t        cache_way [4][128][2];
+  bit          cache_lru [4][128];
+  tt_entry_t   tt_log [4][$];
+  bit [37:0]   flush_owed [4][$];
+  int unsigned flush_edges [$];
+  int unsigned fill_accept_cycle [4];
+  int unsigned seen_at [256];
+  int unsigned answered_at [256];
+
+  // Arbitration order
+  bit          fair_watch [4];
+  int          fair_order [4][$];
+
   // Figures
   int          latency_max     = 0;
   int          latency_count   = 0;
@@ -521,6 +547,9 @@ module dundeen_cbc_tb;
                  flight[id].req.addr, flight[id].port, flight[id].accept_edge, flight[id].seen);
     $display("  responses queued %0d (presenting %0b), tag results due %0d, fills queued %0d, tt_req_valid %b",
              rsp_queue.size(), rsp_cur_valid, tag_due.size(), fills.size(), tt_req_valid);
+    for (int b = 0; b < 4; b++)
+      $display("  bank %0d: %0d tag-table requests not yet matched, %0d flush writebacks owed",
+               b, tt_log[b].size(), flush_owed[b].size());
     foreach (rsp_queue[n])
       if (n < 8)
         $display("  response %0h not before %0d wait %0d stale %0b hold %0b", rsp_queue[n].id, rsp_queue[n].not_before,
@@ -617,6 +646,167 @@ module dundeen_cbc_tb;
       checked++;
     end
     $display("bench: %s, %0d tag words compared", where, checked);
+  endfunction
+
+  // ==========================================================================
+  // Tag-cache model
+  // ==========================================================================
+
+  // Lookups are applied when their completion is first offered, which is bank
+  // order. The tag-table requests of each bank are logged as they transfer and
+  // are matched against the model when the request that caused them leaves.
+  // A bank may already have logged requests of a later miss by then, so a
+  // lookup that hits leaves the log as it is.
+
+  function automatic void cache_clear();
+    for (int b = 0; b < 4; b++) begin
+      for (int set = 0; set < 128; set++) begin
+        cache_way[b][set][0] = '{default: '0};
+        cache_way[b][set][1] = '{default: '0};
+        cache_lru[b][set]    = 1'b0;
+      end
+      tt_log[b].delete();
+      flush_owed[b].delete();
+    end
+    flush_edges.delete();
+  endfunction
+
+  function automatic bit [37:0] cached_word(int b, int set, int way);
+    return {cache_way[b][set][way].tag, 7'(set), 2'(b)};
+  endfunction
+
+  // Every dirty line is owed a writeback, in any order, and every line is
+  // invalidated. Sets with a parity error keep their lines.
+  function automatic void cache_flush();
+    for (int b = 0; b < 4; b++)
+      for (int set = 0; set < 128; set++) begin
+        if (parity_sets[set])
+          continue;
+        for (int way = 0; way < 2; way++) begin
+          if (cache_way[b][set][way].valid && cache_way[b][set][way].dirty)
+            flush_owed[b].push_back(cached_word(b, set, way));
+          cache_way[b][set][way] = '{default: '0};
+        end
+      end
+  endfunction
+
+  function automatic void writeback_data_check(int b, tt_entry_t e);
+    if (truth.exists(e.word) && e.data != truth[e.word])
+      error($sformatf("bank %0d wrote back word %h as %h, expected %h", b, e.word, e.data, truth[e.word]));
+  endfunction
+
+  function automatic void take_flush_writebacks(int b);
+    while (tt_log[b].size() != 0 && tt_log[b][0].write) begin
+      int found;
+      found = -1;
+      foreach (flush_owed[b][n])
+        if (flush_owed[b][n] == tt_log[b][0].word) begin
+          found = n;
+          break;
+        end
+      if (found < 0)
+        break;
+      writeback_data_check(b, tt_log[b][0]);
+      flush_owed[b].delete(found);
+      void'(tt_log[b].pop_front());
+    end
+  endfunction
+
+  function automatic void tt_expect(int b, bit write, bit [37:0] word, bit [51:0] cause_addr);
+    string what;
+    what = write ? "writeback" : "fill";
+    if (tt_log[b].size() == 0) begin
+      error($sformatf("bank %0d: %s of word %h expected for the miss of %h, none was requested",
+                      b, what, word, cause_addr));
+      return;
+    end
+    if (tt_log[b][0].write != write || tt_log[b][0].word != word) begin
+      error($sformatf("bank %0d: %s of word %h expected for the miss of %h, got %s of word %h",
+                      b, what, word, cause_addr, tt_log[b][0].write ? "writeback" : "fill", tt_log[b][0].word));
+      tt_log[b].delete();
+      return;
+    end
+    if (write)
+      writeback_data_check(b, tt_log[b][0]);
+    void'(tt_log[b].pop_front());
+  endfunction
+
+  // Victim: the invalid way, way 0 first, else the LRU way. A hit or a fill
+  // makes the other way the LRU way. A dirty victim is written back before
+  // the fill is requested.
+  function automatic void cache_lookup(int b, bit [51:0] addr, bit is_store);
+    int        set;
+    int        way;
+    bit [28:0] tag;
+
+    set = int'(addr[18:12]);
+    tag = addr[47:19];
+    take_flush_writebacks(b);
+    if (flush_owed[b].size() != 0) begin
+      error($sformatf("bank %0d: %0d flush writebacks missing before the lookup of %h (first %h)",
+                      b, flush_owed[b].size(), addr, flush_owed[b][0]));
+      flush_owed[b].delete();
+    end
+
+    way = -1;
+    for (int w = 0; w < 2; w++)
+      if (cache_way[b][set][w].valid && cache_way[b][set][w].tag == tag)
+        way = w;
+    if (way < 0) begin
+      if (!cache_way[b][set][0].valid)
+        way = 0;
+      else if (!cache_way[b][set][1].valid)
+        way = 1;
+      else
+        way = int'(cache_lru[b][set]);
+      if (cache_way[b][set][way].valid && cache_way[b][set][way].dirty)
+        tt_expect(b, 1'b1, cached_word(b, set, way), addr);
+      tt_expect(b, 1'b0, addr[47:10], addr);
+      cache_way[b][set][way] = '{valid: 1'b1, tag: tag, dirty: 1'b0};
+    end
+    cache_lru[b][set] = 1'(1 - way);
+    if (is_store)
+      cache_way[b][set][way].dirty = 1'b1;
+  endfunction
+
+  function automatic bit cache_holds(bit [51:0] addr);
+    int b;
+    int set;
+    b   = int'(addr[11:10]);
+    set = int'(addr[18:12]);
+    for (int way = 0; way < 2; way++)
+      if (cache_way[b][set][way].valid && cache_way[b][set][way].tag == addr[47:19])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The line that the next miss of its set will evict, and whether it is dirty
+  function automatic bit cache_next_victim(bit [51:0] addr, bit dirty);
+    int b;
+    int set;
+    int way;
+    b   = int'(addr[11:10]);
+    set = int'(addr[18:12]);
+    if (!cache_way[b][set][0].valid || !cache_way[b][set][1].valid)
+      return 1'b0;
+    way = int'(cache_lru[b][set]);
+    return cache_way[b][set][way].tag == addr[47:19] && cache_way[b][set][way].dirty == dirty;
+  endfunction
+
+  // With the block idle, every flush writeback owed has been seen and no
+  // other tag-table request is left over.
+  function automatic void cache_check_idle(string where);
+    for (int b = 0; b < 4; b++) begin
+      take_flush_writebacks(b);
+      if (flush_owed[b].size() != 0)
+        error($sformatf("%s: bank %0d did not write back %0d dirty words (first %h)",
+                        where, b, flush_owed[b].size(), flush_owed[b][0]));
+      if (tt_log[b].size() != 0)
+        error($sformatf("%s: bank %0d made %0d tag-table requests that no miss explains (first %s of %h)",
+                        where, b, tt_log[b].size(), tt_log[b][0].write ? "writeback" : "fill", tt_log[b][0].word));
+      flush_owed[b].delete();
+      tt_log[b].delete();
+    end
   endfunction
 
   // ==========================================================================
@@ -731,6 +921,13 @@ module dundeen_cbc_tb;
     mbist_pending = 1'b0;
     if (cfg.tt_written)
       check_tag_table("after MBIST flush");
+    repeat (flush_edges.size()) begin
+      cache_flush();
+      void'(flush_edges.pop_front());
+    end
+    cache_flush();
+    cache_check_idle("MBIST flush");
+    cache_clear();
     cfg         = '{default: '0};
     parity_sets = '{default: 1'b0};
     parity_seen = '{default: '0};
@@ -765,6 +962,8 @@ module dundeen_cbc_tb;
       end
       if (r.addr[7:0] == REG_ERR_CLEAR && err_state == 1)
         err_state = 2;
+      if (r.addr[7:0] != REG_ERR_CLEAR)
+        flush_edges.push_back(cycle + 1);
     end
 
     f             = '{default: '0};
@@ -847,6 +1046,17 @@ module dundeen_cbc_tb;
 
     flight[id].seen       = 1'b1;
     flight[id].seen_cycle = cycle;
+    seen_at[id]           = cycle;
+    if (fair_watch[b])
+      fair_order[b].push_back(f.port);
+
+    // tag cache, with a flush placed before the first request accepted after its CFG
+    while (flush_edges.size() != 0 && f.accept_edge >= flush_edges[0]) begin
+      cache_flush();
+      void'(flush_edges.pop_front());
+    end
+    if (f.lookup && f.cause != CAUSE_PARITY)
+      cache_lookup(b, f.req.addr, f.req.op == OP_STORE);
 
     // stores
     if (f.req.op == OP_STORE && f.cause == CAUSE_NONE) begin
@@ -1002,6 +1212,7 @@ module dundeen_cbc_tb;
     int         id;
 
     id          = int'(rsp_cur.id);
+    answered_at[id] = cycle + 1;
     t           = '{default: '0};
     t.id        = rsp_cur.id;
     t.due       = cycle + 3;
@@ -1081,8 +1292,10 @@ module dundeen_cbc_tb;
       return;
     if (fill_cur_valid && tt_rsp_ready === 1'b1) begin
       fill_fire = 1'b1;
-      if (!fill_cur.stale)
+      if (!fill_cur.stale) begin
         fill_outstanding[fill_cur.id[1:0]] = 1'b0;
+        fill_accept_cycle[fill_cur.id[1:0]] = cycle;
+      end
     end
     else
       fill_fire = 1'b0;
@@ -1125,6 +1338,7 @@ module dundeen_cbc_tb;
       error("tt_req_id epoch changed without a core reset");
     if (parity_sets[offset[11:5]])
       error($sformatf("tag-table access to poisoned set %h", offset[11:5]));
+    tt_log[bank].push_back('{write: tt_req_write, word: offset[40:3], data: tt_req_data});
 
     if (tt_req_write) begin
       ttmem[tt_req_addr] = tt_req_data;
@@ -1496,14 +1710,18 @@ module dundeen_cbc_tb;
       fill_cur.stale = 1'b1;
     fill_outstanding = '{default: 1'b0};
     tt_pending       = 1'b0;
+    cache_clear();
     cfg              = '{default: '0};
     parity_sets      = '{default: 1'b0};
     parity_seen      = '{default: '0};
     mbist_pending    = 1'b0;
+    // An epoch without a tag-table request still inverted at its release.
     if (epoch_known) begin
       prev_epoch_known = 1'b1;
       prev_epoch       = epoch_value;
     end
+    else if (prev_epoch_known)
+      prev_epoch = !prev_epoch;
     epoch_known = 1'b0;
   endfunction
 
@@ -1595,6 +1813,8 @@ module dundeen_cbc_tb;
     cfg            = '{default: '0};
     parity_sets    = '{default: 1'b0};
     parity_seen    = '{default: '0};
+    fair_watch     = '{default: 1'b0};
+    cache_clear();
     reset_active       = 1'b1;
     reset_assert_cycle = 0;
     clock_on = 1'b1;
@@ -1633,6 +1853,7 @@ module dundeen_cbc_tb;
     wait_done(id);
     wait_quiet();
     check_tag_table(where);
+    cache_check_idle(where);
   endtask
 
   task automatic run_random(int cycles);
@@ -1861,6 +2082,235 @@ module dundeen_cbc_tb;
     wait_done(id);
   endtask
 
+  // Lanes that flood one bank with LOADs must be served in turn, since a
+  // waiting lane is served before any other lane is served twice. The check
+  // starts with the second round and stops when the first lane runs dry.
+  task automatic arbitration_check(int bank, bit [3:0] lanes, bit stalls);
+    int count;
+    int width;
+    int left [4];
+    int stop;
+    int id;
+
+    wait_quiet();
+    count = 30;
+    width = $countones(lanes);
+    fair_order[bank].delete();
+    fair_watch[bank] = 1'b1;
+    if (stalls) begin
+      ready_mode[bank] = READY_RANDOM;
+      ready_pct        = 50;
+    end
+    for (int n = 0; n < count; n++)
+      for (int p = 0; p < 4; p++)
+        if (lanes[p])
+          send(p, load(address(REGION, 29'(n + 1), 7'(rnd(128)), 2'(bank), 4'(rnd(16)), 6'h00), 6'd15), id);
+    wait_quiet();
+    fair_watch[bank] = 1'b0;
+    set_ready_all(READY_ALWAYS);
+
+    if (fair_order[bank].size() != count * width) begin
+      error($sformatf("arbitration: bank %0d served %0d LOADs, expected %0d", bank, fair_order[bank].size(), count * width));
+      return;
+    end
+    foreach (left[p])
+      left[p] = lanes[p] ? count : 0;
+    stop = fair_order[bank].size();
+    foreach (fair_order[bank][j]) begin
+      left[fair_order[bank][j]]--;
+      if (left[fair_order[bank][j]] == 0) begin
+        stop = j;
+        break;
+      end
+    end
+    for (int j = 2 * width - 1; j < stop; j++) begin
+      bit [3:0] served;
+      served = '0;
+      for (int m = j - width + 1; m <= j; m++)
+        served[fair_order[bank][m]] = 1'b1;
+      if (served != lanes) begin
+        error($sformatf("arbitration: bank %0d served lanes %b in %0d turns, all of %b were waiting",
+                        bank, served, width, lanes));
+        break;
+      end
+    end
+  endtask
+
+  // Scenarios from the model checks of the tag cache
+  task automatic cache_scenarios();
+    int        id;
+    int        load_id;
+    int        store_id;
+    int        fills_before;
+    int        writebacks_before;
+    int        edges;
+    bit [51:0] first;
+    bit [51:0] second;
+    bit [51:0] third;
+
+    set_ready_all(READY_ALWAYS);
+
+    // a cleared dirty word is evicted while the port holds its writeback,
+    // and missed again right behind (V2)
+    first  = address(REGION, 29'h41, 7'h2A, 2'd3, 4'h5, 6'h00);
+    second = first;
+    third  = first;
+    second[47:19] = 29'h42;
+    third[47:19]  = 29'h43;
+    set_tags(first, 4'hF);
+    send(3, store(first, 6'd15, 4'h0), id);
+    send(3, cload(second), id);
+    wait_quiet();
+    if (!cache_next_victim(first, 1'b1))
+      error("scenario V2: the cleared word is not the dirty victim of its set");
+    tt_ready_mode = READY_RANDOM;
+    tt_ready_pct  = 0;
+    writebacks_before = writeback_count;
+    send(3, cload(third), id);
+    send_expect(3, cload(first), 1'b0, load_id);
+    wait_cycles(40);
+    tt_ready_mode = READY_ALWAYS;
+    tt_ready_pct  = 100;
+    wait_quiet();
+    if (writeback_count == writebacks_before)
+      error("scenario V2: no writeback of the cleared word");
+
+    // the load is completed after the clearing store is offered but before
+    // the scheduler takes it (V4)
+    first = address(REGION, 29'h44, 7'h2B, 2'd0, 4'h1, 6'h20);
+    set_tags(first, 4'hF);
+    wait_quiet();
+    send_expect(1, cload(first), 1'b0, load_id);
+    rsp_hold_id[load_id] = 1'b1;
+    wait_taken(load_id);
+    ready_mode[0] = READY_RANDOM;
+    ready_pct     = 0;
+    send(2, store(first, 6'd15, 4'h0), store_id);
+    while (!is_seen(store_id))
+      @(posedge clk);
+    rsp_hold_id[load_id] = 1'b0;
+    while (id_used[load_id])
+      @(posedge clk);
+    if (is_taken(store_id))
+      error("scenario V4: the store was taken before the load completed");
+    set_ready_all(READY_ALWAYS);
+    wait_quiet();
+
+    // two misses to one bank in one cycle (V5)
+    first  = address(REGION, 29'h45, 7'h2C, 2'd2, 4'h0, 6'h00);
+    second = address(REGION, 29'h46, 7'h2D, 2'd2, 4'h0, 6'h10);
+    fills_before = fill_count;
+    void'(try_send(0, cload(first)));
+    void'(try_send(3, cload(second)));
+    wait_quiet();
+    if (fill_count != fills_before + 2)
+      error($sformatf("scenario V5: %0d fills for two misses", fill_count - fills_before));
+
+    // a CLOAD right behind a clearing store to its granule reads the cleared
+    // word, two cycles after the store at the earliest (V11)
+    first = address(REGION, 29'h47, 7'h2E, 2'd1, 4'h3, 6'h10);
+    set_tags(first, 4'hF);
+    wait_quiet();
+    chk_force_ready = 1'b1;
+    send(1, store(first, 6'd15, 4'h0), store_id);
+    send_expect(1, cload(first), 1'b0, load_id);
+    rsp_hold_id[load_id] = 1'b1;
+    wait_taken(load_id);
+    if (seen_at[load_id] < seen_at[store_id] + 2)
+      error($sformatf("scenario V11: CLOAD left %0d cycles after the store to its word",
+                      seen_at[load_id] - seen_at[store_id]));
+    rsp_hold_id[load_id] = 1'b0;
+    wait_done(load_id);
+    chk_force_ready = 1'b0;
+
+    // CLOAD hit, clearing store loaded into T at the next edge, response
+    // accepted at the edge after that (V10)
+    first = address(REGION, 29'h49, 7'h30, 2'd0, 4'h2, 6'h30);
+    set_tags(first, 4'hF);
+    wait_quiet();
+    chk_force_ready = 1'b1;
+    rsp_delay_min   = 0;
+    rsp_delay_max   = 0;
+    send_expect(0, cload(first), 1'b0, load_id);
+    send(0, store(first, 6'd15, 4'h0), store_id);
+    wait_done(load_id);
+    wait_done(store_id);
+    if (seen_at[store_id] != seen_at[load_id] + 1 || answered_at[load_id] != seen_at[load_id] + 2)
+      error($sformatf("scenario V10 not reached: CLOAD in T at %0d, STORE at %0d, response at %0d",
+                      seen_at[load_id], seen_at[store_id], answered_at[load_id]));
+    chk_force_ready = 1'b0;
+    rsp_delay_max   = 2;
+
+    // clearing store loaded into T one edge before, at and one edge after
+    // the edge that accepts the CLOAD's response (V17). Only the first two
+    // clears must be in the tag.
+    for (int offset = -1; offset <= 1; offset++) begin
+      first = address(REGION, 29'(8'h4A + offset), 7'h31, 2'd2, 4'h1, 6'h10);
+      set_tags(first, 4'hF);
+      wait_quiet();
+      chk_force_ready = 1'b1;
+      send(2, cload(first), load_id);
+      if (offset <= 0) begin
+        explicit_valid[load_id] = 1'b1;
+        explicit_tag[load_id]   = 1'b0;
+      end
+      rsp_hold_id[load_id] = 1'b1;
+      wait_taken(load_id);
+      send(3, store(first, 6'd15, 4'h0), store_id);
+      while (!flight.exists(store_id))
+        @(posedge clk);
+      foreach (rsp_queue[n])
+        if (rsp_queue[n].id == 8'(load_id))
+          rsp_queue[n].not_before = flight[store_id].accept_edge + 3 - offset;
+      rsp_hold_id[load_id] = 1'b0;
+      wait_done(load_id);
+      wait_done(store_id);
+      if (int'(seen_at[store_id]) - int'(answered_at[load_id]) != offset)
+        error($sformatf("scenario V17 not reached: STORE in T %0d edges after the response, expected %0d",
+                        int'(seen_at[store_id]) - int'(answered_at[load_id]), offset));
+      chk_force_ready = 1'b0;
+    end
+
+    // a miss with a clean and with a dirty victim makes one fill, the
+    // writeback goes first, and the request is loaded into T four edges
+    // after the fill response transfers on tt_rsp (V15, V16)
+    for (int dirty = 0; dirty < 2; dirty++) begin
+      first  = address(REGION, 29'(8'h48 + 3 * dirty), 7'h2F, 2'd1, 4'h4, 6'h00);
+      second = first;
+      third  = first;
+      second[47:19] = first[47:19] + 29'd1;
+      third[47:19]  = first[47:19] + 29'd2;
+      if (dirty) begin
+        set_tags(first, 4'hF);
+        set_tags(second, 4'h0);
+      end
+      else begin
+        send(1, cload(first), id);
+        send(1, cload(second), id);
+      end
+      wait_quiet();
+      if (!cache_next_victim(first, dirty[0]))
+        error($sformatf("scenario V15: the first line is not the %s victim", dirty ? "dirty" : "clean"));
+      chk_force_ready   = 1'b1;
+      fills_before      = fill_count;
+      writebacks_before = writeback_count;
+      send(1, cload(third), load_id);
+      rsp_hold_id[load_id] = 1'b1;
+      wait_taken(load_id);
+      if (fill_count != fills_before + 1 || writeback_count != writebacks_before + dirty)
+        error($sformatf("scenario V15: %0d fills and %0d writebacks for one miss",
+                        fill_count - fills_before, writeback_count - writebacks_before));
+      edges = int'(seen_at[load_id]) - int'(fill_accept_cycle[1]) - 1;
+      if (edges != 4)
+        error($sformatf("scenario V16: the CLOAD was loaded into T %0d edges after its fill response, expected 4",
+                        edges));
+      chk_force_ready      = 1'b0;
+      rsp_hold_id[load_id] = 1'b0;
+      wait_done(load_id);
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_ordering();
     int        id;
     int        ids [4];
@@ -1988,6 +2438,15 @@ module dundeen_cbc_tb;
       wait_quiet();
     end
 
+    // arbitration order and the model-checking scenarios
+    for (int bank = 0; bank < 4; bank++)
+      arbitration_check(bank, 4'b1111, 1'b0);
+    arbitration_check(1, 4'b1010, 1'b1);
+    arbitration_check(2, 4'b0111, 1'b1);
+    arbitration_check(3, 4'b1101, 1'b0);
+    arbitration_check(0, 4'b1111, 1'b1);
+    cache_scenarios();
+
     // dense random traffic on few granules, loads completed after later stores
     pool_sets   = 1;
     pool_tags   = 2;
@@ -2009,6 +2468,50 @@ module dundeen_cbc_tb;
   // ==========================================================================
   // test=reset
   // ==========================================================================
+
+  // A tagged word written back and refilled, then cleared in the cache, is
+  // lost at a core reset. CLOADs from the first cycle after the ports reopen
+  // return 0 until the table is rebuilt and the window written again.
+  task automatic tagged_word_across_reset();
+    bit [51:0] line_addr;
+    bit [51:0] other;
+    int        id;
+
+    line_addr = address(REGION, 29'h51, 7'h36, 2'd3, 4'h2, 6'h00);
+    set_tags(line_addr, 4'hF);
+    other = line_addr;
+    for (int n = 0; n < 2; n++) begin
+      other[47:19] = 29'(8'h52 + n);
+      send(3, cload(other), id);
+    end
+    wait_quiet();
+    if (cache_holds(line_addr))
+      error("tagged word across reset: two misses did not evict the tagged line");
+    send_expect(3, cload(line_addr + 52'h10), 1'b1, id);
+    send(3, store(line_addr, 6'd15, 4'h0), id);
+    wait_quiet();
+
+    core_reset_assert();
+    wait_cycles(3);
+    for (int g = 0; g < 2; g++) begin
+      id = try_send(2 * g, cload(line_addr + 52'(16 * g)));
+      explicit_valid[id] = 1'b1;
+      explicit_tag[id]   = 1'b0;
+    end
+    wait_cycles(10);
+    core_reset_release();
+    wait_reopen();
+    for (int g = 0; g < 4; g++)
+      send_expect(g, cload(line_addr + 52'(16 * g)), 1'b0, id);
+    stale_release = 1'b1;
+    wait_quiet();
+    stale_release = 1'b0;
+
+    configure();
+    for (int g = 0; g < 4; g++)
+      send_expect(g, cload(line_addr + 52'(16 * g)), g != 0, id);
+    wait_quiet();
+  endtask
 
   task automatic test_reset();
     int        id;
@@ -2036,11 +2539,16 @@ module dundeen_cbc_tb;
     end
     wait_quiet();
 
-    // CLOADs outstanding and a fill held at the scheduler; four credits stay
-    // free for the missing CLOAD and the one offered through the reset
+    // Twenty CLOADs outstanding and a fill held at the scheduler. Six lie
+    // outside the window and take no credit, and two credits stay free for
+    // the missing CLOAD and a spare.
     rsp_hold = 1'b1;
-    for (int n = 0; n < TRACKER_DEPTH - 4; n++) begin
+    for (int n = 0; n < TRACKER_DEPTH - 2; n++) begin
       send(n % 4, cload(address(REGION, 29'h2, 7'h30, 2'(n % 4), 4'h1, 6'(16 * (n / 4 % 4)))), id);
+      held_loads.push_back(id);
+    end
+    for (int n = 0; n < 20 - (TRACKER_DEPTH - 2); n++) begin
+      send(n % 4, cload(address(4'h7, 29'h2, 7'h30, 2'(n % 4), 4'h1, 6'(16 * (n % 4)))), id);
       held_loads.push_back(id);
     end
     wait_quiet(20000, 1'b0);
@@ -2152,6 +2660,7 @@ module dundeen_cbc_tb;
     gen_mode = GEN_OFF;
     set_ready_all(READY_ALWAYS);
     wait_quiet();
+    tagged_word_across_reset();
     flush_and_check("end of reset");
   endtask
 
@@ -2249,6 +2758,100 @@ module dundeen_cbc_tb;
     wait_quiet();
   endtask
 
+  // Lines A and B stored in a set, then A B A C B C A from the fill of A. The
+  // misses evict B, then A, then B, so both LRU values and the updates by hit
+  // and by fill decide a victim, and the first eviction writes back a dirty
+  // line. Interleaved, the sequences of sets s and s + 64 alternate in one
+  // lane, so every decision reads the LRU flip-flop of its set. Otherwise one
+  // set runs alone and each decision follows a hit in the same set. Each bank
+  // is fed by a different lane in every round.
+  task automatic victim_sweep(bit interleave);
+    int order [7];
+    order = '{0, 1, 0, 2, 1, 2, 0};
+    set_ready_all(READY_ALWAYS);
+    rsp_delay_min = 0;
+    rsp_delay_max = 4;
+    for (int round = 0; round < 64; round++)
+      for (int b = 0; b < 4; b++) begin
+        bit [28:0] tags [2][3];
+        int        sets [2];
+        int        count;
+        int        lane;
+
+        lane    = (b + round) % 4;
+        sets[0] = interleave ? round : 2 * round;
+        sets[1] = round + 64;
+        count   = interleave ? 2 : 1;
+        if (!interleave && round % 2 != 0)
+          continue;
+        for (int k = 0; k < count; k++) begin
+          int first;
+          int second;
+          first      = rnd(22);
+          second     = (first + 1 + rnd(21)) % 22;
+          tags[k][0] = 29'(rnd(1 << 22));
+          tags[k][1] = tags[k][0] ^ (29'd1 << first);
+          tags[k][2] = tags[k][0] ^ (29'd1 << second);
+        end
+
+        for (int step = 0; step < 7; step++)
+          for (int k = 0; k < count; k++) begin
+            bit [51:0] addr;
+            request_t  r;
+            int        id;
+            addr = address(REGION, tags[k][order[step]], 7'(sets[k]), 2'(b), 4'(rnd(16)), 6'h00);
+            if (step < 2 || chance(50))
+              r = store(addr, 6'd63, 4'(rnd(16)));
+            else begin
+              addr[5:4] = 2'(rnd(4));
+              r = cload(addr);
+            end
+            while (port_queue[lane].size() > 16)
+              @(posedge clk);
+            send(lane, r, id);
+          end
+      end
+    wait_quiet();
+  endtask
+
+  // Parity-poisoned CLOADs return their credits. TRACKER_DEPTH + 4 of them
+  // leave with every response held, and TRACKER_DEPTH good ones must still
+  // leave after them. The poisoned ones have no entry and return tag 0.
+  task automatic parity_credits();
+    bit [6:0] set;
+    int       good [$];
+    int       id;
+    int       seen;
+
+    wait_quiet();
+    set_ready_all(READY_ALWAYS);
+    set = 7'h3C;
+    cbc_fault_pkg::dir_corrupt_set = int'(set);
+    cbc_fault_pkg::dir_corrupt_bit = 44;
+    cbc_fault_pkg::dir_corrupt_count++;
+    parity_sets[set] = 1'b1;
+    err_state        = 2;
+    rsp_hold = 1'b1;
+    for (int n = 0; n < TRACKER_DEPTH + 4; n++)
+      send(n % 4, cload(address(REGION, 29'(8'h70 + n / 4), set, 2'(n % 4), 4'(n), 6'(16 * (n % 4)))), id);
+    wait_quiet(20000, 1'b0);
+    for (int n = 0; n < TRACKER_DEPTH; n++) begin
+      send(n % 4, cload(address(REGION, 29'h4, 7'(8'h40 + n % 3), 2'(n % 4), 4'h2, 6'(16 * (n / 4)))), id);
+      good.push_back(id);
+    end
+    wait_cycles(300);
+    seen = 0;
+    foreach (good[n])
+      if (is_seen(good[n]))
+        seen++;
+    if (seen != TRACKER_DEPTH)
+      error($sformatf("%0d of %0d CLOADs left after %0d parity-poisoned CLOADs, whose credits should have returned",
+                      seen, TRACKER_DEPTH, TRACKER_DEPTH + 4));
+    rsp_hold = 1'b0;
+    wait_quiet();
+    cbc_fault_pkg::dir_corrupt_count++;
+  endtask
+
   task automatic test_tracker();
     int        id;
     bit [51:0] clean_addr;
@@ -2280,6 +2883,11 @@ module dundeen_cbc_tb;
       wait_done(id);
     end
 
+    victim_sweep(1'b1);
+    flush_and_check("after the interleaved victim sweep");
+    victim_sweep(1'b0);
+    flush_and_check("after the victim sweep");
+
     // random traffic with short responses, then credits again
     rsp_delay_min = 0;
     rsp_delay_max = 60;
@@ -2288,6 +2896,7 @@ module dundeen_cbc_tb;
     run_random(3000);
     wait_quiet();
     tracker_full_check();
+    parity_credits();
     flush_and_check("end of tracker");
   endtask
 
@@ -2456,6 +3065,146 @@ module dundeen_cbc_tb;
     wait_quiet();
   endtask
 
+  // Both compares at every address bit, on every lane. The bound has ones
+  // below bit i and a zero at bit i, and the byte checked against it the
+  // reverse, so a compare that takes bit i as equal gets the wrong answer.
+  task automatic bounds_sweep();
+    for (int i = 1; i < 52; i++)
+      for (int p = 0; p < 4; p++) begin
+        bit [63:0] high;
+        bit [51:0] boundary;
+        int        length;
+        int        room;
+        request_t  r;
+        int        id;
+
+        high     = rnd64() & ~((64'd1 << (i + 1)) - 64'd1) & 64'h000F_FFFF_FFFF_FFFF;
+        boundary = 52'(high) | (52'd1 << i);
+        while (port_queue[p].size() > 8)
+          @(posedge clk);
+
+        // top one below the boundary: last byte at it fails, two below passes
+        length = boundary > 52'd65 ? 64 : int'(boundary) - 1;
+        r        = load(boundary, 6'd0);
+        r.base   = 64'(boundary) - 64'(length) - 64'd1;
+        r.top    = 65'(boundary) - 65'd1;
+        r.cap    = cap_small(perms_all(), r.base, length);
+        send(p, r, id);
+        r.addr   = boundary - 52'd2;
+        send(p, r, id);
+
+        // base one below the boundary: an access from it passes, one from two below fails
+        room     = 63 - int'(boundary[5:0]);
+        r        = load(boundary, 6'(rnd(1 + (room > 62 ? 62 : room))));
+        r.base   = 64'(boundary) - 64'd1;
+        r.top    = 65'(r.base) + 65'd64;
+        r.cap    = cap_small(perms_all(), r.base, 64);
+        send(p, r, id);
+        r.addr   = boundary - 52'd2;
+        r.len    = 6'd0;
+        send(p, r, id);
+      end
+    wait_quiet();
+  endtask
+
+  // Accesses that cross a line and CLOADs that are not 16 bytes and aligned
+  task automatic format_cases();
+    for (int p = 0; p < 4; p++) begin
+      bit [51:0] line_addr;
+      int        id;
+      line_addr = address(REGION, 29'h2C, 7'(8'h44 + p), 2'(p), 4'h6, 6'h00);
+      send(p, load(line_addr + 52'd60, 6'd7), id);
+      send(p, store(line_addr + 52'd48, 6'd31, 4'h0), id);
+      send(p, plain(OP_CLOAD, line_addr + 52'd56, 6'd15, 4'h0), id);
+      send(p, plain(OP_CLOAD, line_addr + 52'd8, 6'd15, 4'h0), id);
+      send(p, plain(OP_CLOAD, line_addr + 52'd16, 6'd7, 4'h0), id);
+      send(p, load(line_addr + 52'd63, 6'd1), id);
+    end
+    wait_quiet();
+  endtask
+
+  // Both ends of the tag table and the lines just outside it
+  task automatic table_ends();
+    bit [51:0] ends [4];
+    int        id;
+    ends[0] = TT_BASE;
+    ends[1] = TT_BASE + 52'h200_0000_0000 - 52'd64;
+    ends[2] = TT_BASE - 52'd64;
+    ends[3] = TT_BASE + 52'h200_0000_0000;
+    for (int n = 0; n < 4; n++) begin
+      send(n, load(ends[n] + 52'd8, 6'd7), id);
+      send((n + 1) % 4, cload(ends[n] + 52'd48), id);
+      send((n + 2) % 4, store(ends[n], 6'd63, 4'h0), id);
+      send((n + 3) % 4, store(ends[n] + 52'd16, 6'd15, 4'h1 << 1), id);
+    end
+    wait_quiet();
+  endtask
+
+  // The tag-table compare at every page bit, on every lane. Each page is the
+  // base with bit i inverted or kept and the bits below it all cleared or all
+  // set, in the base's top bits and the next ones up.
+  task automatic table_sweep();
+    bit [10:0] high;
+    bit [28:0] low;
+    high = cfg.tt_base[51:41];
+    low  = cfg.tt_base[40:12];
+    for (int i = 0; i < 29; i++)
+      for (int p = 0; p < 4; p++) begin
+        bit [28:0] below;
+        bit [28:0] pages [3];
+        int        id;
+        below    = (29'd1 << i) - 29'd1;
+        pages[0] = (low ^ (29'd1 << i)) & ~below;
+        pages[1] = (low ^ (29'd1 << i)) | below;
+        pages[2] = low | below;
+        while (port_queue[p].size() > 8)
+          @(posedge clk);
+        for (int k = 0; k < 3; k++) begin
+          send(p, load({high, pages[k], 6'(rnd(64)), 6'h08}, 6'd7), id);
+          send(p, load({high + 11'd1, pages[k], 6'(rnd(64)), 6'h08}, 6'd7), id);
+        end
+      end
+    wait_quiet();
+  endtask
+
+  function automatic bit [51:0] sweep_address(int set, int bank);
+    return address(REGION, 29'(8'h60 + rnd(4)), 7'(set), 2'(bank), 4'(rnd(16)), 6'(16 * rnd(4)));
+  endfunction
+
+  // Every set gets a parity error that a lookup finds in every bank, and the
+  // row is then put right. The set must stay poisoned without its error, and
+  // the sets one index bit away must be poisoned only if they were before.
+  task automatic parity_sweep();
+    int id;
+    set_ready_all(READY_ALWAYS);
+    rsp_delay_min = 0;
+    rsp_delay_max = 4;
+    for (int set = 0; set < 128; set++) begin
+      int bit_number;
+      wait_quiet(20000, 1'b0);
+      bit_number = rnd(62);
+      if (bit_number >= 31)
+        bit_number++;
+      cbc_fault_pkg::dir_corrupt_set = set;
+      cbc_fault_pkg::dir_corrupt_bit = bit_number;
+      cbc_fault_pkg::dir_corrupt_count++;
+      parity_sets[set] = 1'b1;
+      err_state        = 2;
+      for (int b = 0; b < 4; b++)
+        send(b, chance(50) ? cload(sweep_address(set, b)) : store(sweep_address(set, b), 6'd15, 4'h0), id);
+      wait_quiet(20000, 1'b0);
+
+      // the bit flips back, so only the poisoned-set flag is left
+      cbc_fault_pkg::dir_corrupt_count++;
+      for (int b = 0; b < 4; b++)
+        send(b, chance(50) ? cload(sweep_address(set, b)) : store(sweep_address(set, b), 6'd15, 4'h0), id);
+      for (int k = 0; k < 7; k++)
+        for (int b = 0; b < 4; b++)
+          send(b, cload(sweep_address(set ^ (1 << k), b)), id);
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_errors();
     int        id;
     bit [51:0] parity_addr;
@@ -2468,9 +3217,13 @@ module dundeen_cbc_tb;
 
     read_vectors();
     send_vectors(1'b0);
+    bounds_sweep();
+    format_cases();
     configure();
     probe();
     send_vectors(1'b1);
+    format_cases();
+    table_ends();
     set_ready_all(READY_ALWAYS);
     wait_quiet();
 
@@ -2537,6 +3290,25 @@ module dundeen_cbc_tb;
     end
     probe();
     flush_and_check("after the reset that cleared the poisoned set");
+
+    // every set poisoned in turn, then a reset clears them all
+    parity_sweep();
+
+    // two table bases whose page bits alternate, so that every bit of the
+    // compare is 0 in one and 1 in the other
+    for (int n = 0; n < 2; n++) begin
+      core_reset(10);
+      stale_release = 1'b1;
+      wait_quiet();
+      stale_release = 1'b0;
+      configure({TT_BASE[51:41], n == 0 ? 29'h0AAA_AAAA : 29'h1555_5555, 12'h000});
+      table_sweep();
+    end
+    set_ready_all(READY_RANDOM, 85);
+    run_random(600);
+    set_ready_all(READY_ALWAYS);
+    wait_quiet();
+    flush_and_check("after the parity sweep");
   endtask
 
   // ==========================================================================
@@ -2570,9 +3342,18 @@ module dundeen_cbc_tb;
     jtag_ir(IR_IDCODE);
     jtag_check_idcode("IDCODE instruction");
 
-    // MBIST on an idle block
+    // MBIST on an idle block. One dirty word lies in a set whose directory
+    // row is corrupt, which the flush must leave alone, and one in a good set.
     configure();
     probe();
+    set_tags(address(REGION, 29'h9, 7'h19, 2'd1, 4'h3, 6'h00), 4'h5);
+    set_tags(address(REGION, 29'h9, 7'h1A, 2'd2, 4'h3, 6'h00), 4'h5);
+    wait_quiet();
+    cbc_fault_pkg::dir_corrupt_set = 32'h19;
+    cbc_fault_pkg::dir_corrupt_bit = 20;
+    cbc_fault_pkg::dir_corrupt_count++;
+    parity_sets[7'h19] = 1'b1;
+    err_state          = 2;
     mbist_start(1'b1);
     mbist_wait(8'h00, "idle block");
     mbist_start(1'b0);
@@ -2580,6 +3361,11 @@ module dundeen_cbc_tb;
     mbist_status(status);
     if (status[0] !== 1'b0)
       error("MBIST done still set after start fell");
+
+    // The flush walker may have flagged the corrupt row, so err_parity is
+    // cleared before it is checked again.
+    write_config(REG_ERR_CLEAR, 64'h0);
+    wait_cycles(8);
 
     // a stuck word bit shows in every word macro
     cbc_fault_pkg::word_stuck_row    = 37;
