@@ -10,7 +10,8 @@ authorizes it, and keeps the channel's validity tags, one bit per 16-byte granul
 in a write-back tag cache. The memory controller has twelve channels and one copy
 of the block for each. The block is one flat ASAP7 design, ``dundeen_cbc``, written
 in SystemVerilog and clocked at 943 ps (1.06 GHz) at the slow corner (SS, 0.63 V,
-100 C). It holds about 50,000 standard cells and eight SRAM macros.
+100 C). It holds about 72,000 standard cells by the trial synthesis (50,000 were
+planned) and eight SRAM macros.
 
 Requests enter on four valid/ready ports on the north edge. Each port feeds its own
 check lane, which decodes the compressed bounds of the request's capability and
@@ -56,52 +57,52 @@ the outline of Section 12 is recomputed from the same run.
      - Port register, two-entry skid buffer and registered ready. Port 0
        also takes configuration packets.
      - 4 x 1,100
-     -
+     - 4 x 2,700
    * - ``cbc_lane``
      - 4
      - Bounds decode, last-byte address, tag, seal, permission and bounds
        check, window and tag-table check, tracker credit
      - 4 x 4,500
-     -
+     - 4 x 3,300
    * - ``cbc_xbar``
      - 1
      - Round-robin arbitration of the four lanes for each bank, 4:1
        request multiplexers
      - 2,500
-     -
+     - 970
    * - ``cbc_bank``
      - 4
      - Directory lookup, tag-word read-modify-write, miss handling, init
        and flush walker, checked-request output with skid buffer
      - 4 x 2,200
-     -
+     - 4 x 8,200
    * - ``cbc_tracker``
      - 1
      - TRACKER_DEPTH in-flight capability loads, clearing compare,
        response lookup, credit pool
      - 11,000
-     -
+     - 9,700 (16 entries)
    * - ``cbc_tt_port``
      - 1
      - Fill and writeback arbitration, tag-table address, epoch
      - 1,500
-     -
+     - 1,450
    * - ``cbc_config``
      - 1
      - Configuration registers, drain and flush control, error flag,
        MBIST sequence
      - 600
-     -
+     - 350
    * - ``cbc_mbist``
      - 1
      - March C- engine over all eight macros, comparators, status
      - 2,500
-     -
+     - 890
    * - ``cbc_tap``
      - 1
      - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS
      - 500
-     -
+     - 260
    * - Wrappers
      -
      - ``cbc_sram_word``, ``cbc_sram_dir``, ``cbc_clock_gate``,
@@ -112,20 +113,25 @@ the outline of Section 12 is recomputed from the same run.
      -
      -
      - about 50,000
-     -
+     - 71,800
 
 The parameter TRACKER_DEPTH sets the number of capability loads in flight and
 moves the size more than any other choice. It is planned at 32 and may be chosen
-between 16 and 48. One tracker entry is estimated at 340 cells, and 16 entries move
-the count by about 5,400 cells. The chosen value is recorded in the following
-table after the trial synthesis.
+between 16 and 48. One tracker entry was estimated at 340 cells. The trial
+synthesis (hierarchical, SS, before scan and placement) gave about 600 cells an
+entry, because each entry takes its 56 stored bits through a four-way allocation
+multiplexer, and put the block at 81,000 cells with 32 entries. The banks, at 8,200
+cells each against 2,200 planned, hold the dirty, LRU and poisoned-set bits of 128
+sets in flip-flops with their update and read logic. TRACKER_DEPTH is therefore set
+to 16, the value in the accepted range that comes nearest the planned 50,000
+cells, as the following table records.
 
 =================== ========= ======== ==========
 Parameter           Planned   Range    Chosen
 =================== ========= ======== ==========
-TRACKER_DEPTH       32        16 to 48
-Tracker cells       11,000
-Block cells         50,000
+TRACKER_DEPTH       32        16 to 48 16
+Tracker cells       11,000             9,700
+Block cells         50,000             71,800
 =================== ========= ======== ==========
 
 2.2 Pipeline
