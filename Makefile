@@ -60,7 +60,7 @@ $(LIB_DIR)/%_ss.lib $(LIB_DIR)/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 export FLOW_TOP FLOW_SOURCES FLOW_INCLUDES FLOW_OUT PLATFORM_DIR TECH_LEF FLOW_MACROS
 export FLOW_LIBS_SS FLOW_LIBS_FF FLOW_FLOP_LIB FLOW_MACRO_LIBS FLOW_MACRO_LIBS_SS FLOW_MACRO_LIBS_FF
 export FLOW_MACRO_LEFS FLOW_CELL_LEFS
-export SYNTH_DELAY_PS SYNTH_DONT_USE SYNTH_PARAMETERS
+export SYNTH_DELAY_PS SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTANCE
 export SCAN_SKIP MBIST_SELECT_PIN PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS
 
@@ -82,13 +82,14 @@ $(FLOW_OUT)/$(1)/settings: FORCE
 	@echo '$$(foreach name,$(2),$$(name)=$$($$(name)))' | cmp -s - $$@ || \
 	  echo '$$(foreach name,$(2),$$(name)=$$($$(name)))' > $$@
 endef
-$(eval $(call stage_settings,synth,FLOW_VT SYNTH_DELAY_PS SYNTH_DONT_USE SYNTH_PARAMETERS FLOW_SOURCES))
+$(eval $(call stage_settings,synth,FLOW_VT SYNTH_DELAY_PS SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS FLOW_SOURCES))
 $(eval $(call stage_settings,floorplan,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTANCE SCAN_SKIP))
 $(eval $(call stage_settings,scan,SCAN_SKIP))
 $(eval $(call stage_settings,pdn,MACRO_HALO))
-$(eval $(call stage_settings,place,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS MBIST_SELECT_PIN SYNTH_DONT_USE))
+$(eval $(call stage_settings,place,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS MBIST_SELECT_PIN SYNTH_DONT_USE))
+$(eval $(call stage_settings,timing,SETUP_SLACK_MARGIN SETUP_REPAIR_TNS))
 
-.PHONY: synth floorplan scan pdn place power-sources check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing power-sources check-floorplan clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(call STAGE_DB,floorplan)
@@ -96,6 +97,7 @@ scan:      $(call STAGE_DB,scan)
 pdn:       $(call STAGE_DB,pdn)
 place:     $(call STAGE_DB,place) $(foreach mode,$(MODES),$(FLOW_OUT)/place/timing_$(mode).rpt) \
            $(FLOW_OUT)/place/$(FLOW_TOP).png
+timing:    $(call STAGE_DB,timing) $(foreach mode,$(MODES),$(FLOW_OUT)/timing/timing_$(mode).rpt)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -114,8 +116,15 @@ $(call STAGE_DB,scan): flow/scan_swap.tcl $(FLOW_OUT)/scan/settings $(call STAGE
 $(call STAGE_DB,pdn): flow/pdn.tcl flow/load.tcl $(FLOW_OUT)/pdn/settings $(call STAGE_DB,scan)
 	$(call logged,$(@D)/pdn.log,$(OPENROAD) flow/pdn.tcl)
 
-$(call STAGE_DB,place): flow/place.tcl flow/load.tcl constraints/func.sdc $(FLOW_OUT)/place/settings $(call STAGE_DB,pdn)
+# Placement and electrical repair are the CI stage. Setup repair is a stage
+# of its own, since it takes longer than the CI run allows.
+$(call STAGE_DB,place): flow/place.tcl flow/scan_stitch.tcl flow/load.tcl flow/vt_share.tcl constraints/func.sdc \
+                        $(FLOW_OUT)/place/settings $(call STAGE_DB,pdn)
 	$(call logged,$(@D)/place.log,$(OPENROAD) flow/place.tcl)
+
+$(call STAGE_DB,timing): flow/timing.tcl flow/load.tcl flow/vt_share.tcl constraints/func.sdc \
+                         $(FLOW_OUT)/timing/settings $(call STAGE_DB,place)
+	$(call logged,$(@D)/timing.log,$(OPENROAD) flow/timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -123,9 +132,13 @@ $(call STAGE_DB,place): flow/place.tcl flow/load.tcl constraints/func.sdc $(FLOW
 
 # A mode's report fails on an unconstrained endpoint, an input without a delay
 # or a constraint that matches nothing.
-$(FLOW_OUT)/place/timing_%.rpt: flow/report.tcl flow/load.tcl constraints/%.sdc $(call STAGE_DB,place)
-	$(call logged,$(FLOW_OUT)/place/report_$*.log,MODE=$* $(OPENROAD) flow/report.tcl)
-	! grep -E "^Warning: There (is|are)|STA-[0-9]+\] .*not found\.?$$" $(FLOW_OUT)/place/report_$*.log
+define mode_report
+$(FLOW_OUT)/$(1)/timing_%.rpt: flow/report.tcl flow/load.tcl constraints/%.sdc $(call STAGE_DB,$(1))
+	$$(call logged,$(FLOW_OUT)/$(1)/report_$$*.log,STAGE=$(1) MODE=$$* $(OPENROAD) flow/report.tcl)
+	! grep -E "^Warning: There (is|are)|STA-[0-9]+\] .*not found\.?$$$$" $(FLOW_OUT)/$(1)/report_$$*.log
+endef
+$(eval $(call mode_report,place))
+$(eval $(call mode_report,timing))
 
 $(FLOW_OUT)/place/$(FLOW_TOP).png: flow/picture.tcl flow/picture.py $(call STAGE_DB,place)
 	$(call logged,$(FLOW_OUT)/place/picture.log,$(OPENROAD) flow/picture.tcl)
@@ -146,4 +159,10 @@ check-floorplan: $(call STAGE_DB,place)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(call STAGE_DB,place) $(SIGNOFF_CONFIG)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place)
+	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place timing)
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+include mk/verify.mk

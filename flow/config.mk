@@ -23,8 +23,11 @@ TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# Delay target of abc in ps
-SYNTH_DELAY_PS   ?= 943
+# Delay target of abc in ps: the 680 ps of logic and wire that a register
+# path has in the plan's budget, less 80 ps for the wire that abc does not see.
+SYNTH_DELAY_PS   ?= 600
+# Vt flavours that abc maps to. SLVT is left to timing repair.
+SYNTH_VT         ?= LVT RVT
 # Scan flops are swapped in after the floorplan, and clock gates come from cbc_clock_gate.
 SYNTH_DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # Parameters of the top, as NAME=VALUE.
@@ -60,15 +63,16 @@ SCAN_SKIP ?= *reset_stage*
 # Placement and repair
 # ----------------------------------------------------------------------------
 
-# Below the stock 0.6, to leave the bank channels room for hold and macro-pin buffers.
-PLACE_DENSITY      ?= 0.58
+# Global placement needs a density of 0.53 for these cells in the free area.
+# A target of 0.58 left it too little room, and its Nesterov steps diverged near
+# an overflow of 0.2. 0.65 is the placer's own figure for 80% use of the free area.
+PLACE_DENSITY      ?= 0.65
 # M1 carries the cell pins and M8 and M9 carry power only.
 SIGNAL_LAYERS      ?= M2-M7
 # Clock nets stay off the crowded lower layers.
 CLOCK_LAYERS       ?= M4-M7
 # Setup margin in ps kept by repair for the clock tree and extraction to come.
 SETUP_SLACK_MARGIN ?= 20
-# Percent of violating endpoints repaired at placement. Only the worst path is
-# repaired here, and TNS is left to the repair after the clock tree, to keep
-# the CI run short.
+# Percent of the violating endpoints that setup repair works on. At 0 it takes
+# only the worst one, which moves as paths are mended.
 SETUP_REPAIR_TNS   ?= 0

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl    placement and timing repair of dundeen_cbc
+# place.tcl    global placement and electrical repair of dundeen_cbc
 # ============================================================================
 
 read_db $::env(FLOW_OUT)/pdn/$::env(FLOW_TOP).odb
@@ -27,6 +27,12 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 global_placement -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # Port buffers and electrical repair
 # ----------------------------------------------------------------------------
 
@@ -35,33 +41,17 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 repair_design
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Setup repair at the slow corner
-# ----------------------------------------------------------------------------
-
-# Setup repair covers func and mbist at once, with the MBIST select left free.
-# scan_en and test_mode are held again, since their paths are timed at the
-# shift rate only.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(SETUP_REPAIR_TNS)
-detailed_placement
 check_placement -verbose
 
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_design_area
-
-# Vt share of the cells, against the 28% limit on SLVT
-set counts [dict create L 0 R 0 SL 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
-}
-set total [tcl::mathop::+ {*}[dict values $counts]]
-dict for {vt count} $counts {
-  puts [format "Vt %-2s %7d cells %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
-}
+source flow/vt_share.tcl
 
 write_db $::env(FLOW_OUT)/place/$::env(FLOW_TOP).odb

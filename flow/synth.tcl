@@ -53,10 +53,36 @@ yosys rename -wire -suffix _reg t:*DFF*
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt -undriven
 
+# Cells by module, with the logic not yet mapped
+tee -o $out/cells_by_module.rpt stat {*}$all_liberty
+
+# The design is flattened ahead of ABC, since most long paths cross a module
+# boundary (port to lane, lane to crossbar to bank, bank to tag-table port).
+# Mapped module by module, each half met the delay target on its own.
+flatten
+opt_clean -purge
+
+# ABC maps with LVT and RVT only. SLVT is left to timing repair, which spends
+# it only where a path needs it, to keep SLVT under the specification's 28%.
+set abc_liberty {}
+foreach lib $libs {
+  foreach vt $::env(SYNTH_VT) {
+    if {[string match *_${vt}_SS_* [file tail $lib]]} { lappend abc_liberty -liberty $lib }
+  }
+}
+
+# ABC sizes each register input for a load of 3.9 fF, about a placed net of a
+# few microns, and each register output as driven by a BUFx2. Without these it
+# sizes every gate for no load.
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $constraints "set_load 3.9"
+close $constraints
+
 # Delay-oriented ABC script. The default one rebuilds carry trees into chains of
 # wide OR gates, 20 levels deep on a 52-bit increment.
 set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&nf,{D};&put;buffer,-p;upsize,{D};dnsize,{D};stime,-p"
-abc -D $::env(SYNTH_DELAY_PS) {*}$liberty {*}$dont_use -script $abc_script
+abc -D $::env(SYNTH_DELAY_PS) -constr $out/abc.constr {*}$abc_liberty {*}$dont_use -script $abc_script
 opt_clean -purge
 
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
@@ -68,10 +94,6 @@ opt_clean -purge
 # Reports and netlist
 # ----------------------------------------------------------------------------
 
-tee -o $out/cells_by_module.rpt stat {*}$all_liberty
-
-flatten
-opt_clean -purge
 check
 tee -o $out/cells.rpt stat {*}$all_liberty
 

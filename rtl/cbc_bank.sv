@@ -632,16 +632,18 @@ module cbc_bank
   logic        flush_way;
   logic        flush_done_q;
   logic        flush_row_bad;
+  logic        flush_row_parity;
   logic        flush_dirty0;
   logic        flush_dirty1;
   logic        flush_last;
 
   // The row is checked from its register, one cycle after the read
-  assign flush_row_bad = (^walk_row[30:0]) | (^walk_row[62:32]) | set_poisoned[flush_set];
-  assign flush_dirty0  = walk_row[29] & dirty_set[flush_set][0];
-  assign flush_dirty1  = walk_row[61] & dirty_set[flush_set][1];
-  assign flush_parity  = (flush_state == FLUSH_CHECK) & flush_row_bad;
-  assign flush_last    = flush_set == 7'd127;
+  assign flush_row_parity = (^walk_row[30:0]) | (^walk_row[62:32]);
+  assign flush_row_bad    = flush_row_parity | set_poisoned[flush_set];
+  assign flush_dirty0     = walk_row[29] & dirty_set[flush_set][0];
+  assign flush_dirty1     = walk_row[61] & dirty_set[flush_set][1];
+  assign flush_parity     = (flush_state == FLUSH_CHECK) & flush_row_bad;
+  assign flush_last       = flush_set == 7'd127;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -727,6 +729,10 @@ module cbc_bank
   // Set state updates
   // --------------------------------------------------------------------------
 
+  // A writeback clears its dirty bit at the edge that captures the word, ahead
+  // of the tag-table grant, so that the grant stays off the decode of the 256
+  // dirty flip-flops. The bit is not read again before the miss or the flush
+  // step has ended.
   always_comb begin
     dirty_we    = 1'b0;
     dirty_index = update_set;
@@ -738,12 +744,12 @@ module cbc_bank
       dirty_ways  = 2'b11;
       dirty_value = 1'b0;
     end else if (flush_busy) begin
-      dirty_we    = ((flush_state == FLUSH_WRITEBACK) & tt_taken) | (flush_state == FLUSH_INVALIDATE);
+      dirty_we    = (flush_state == FLUSH_CAPTURE) | (flush_state == FLUSH_INVALIDATE);
       dirty_index = flush_set;
       dirty_ways  = (flush_state == FLUSH_INVALIDATE) ? 2'b11 : {flush_way, ~flush_way};
       dirty_value = 1'b0;
     end else if (~miss_idle) begin
-      dirty_we    = ((miss_state == MISS_WRITEBACK) & tt_taken) | (miss_state == MISS_FILL_WRITE);
+      dirty_we    = (miss_state == MISS_CAPTURE) | (miss_state == MISS_FILL_WRITE);
       dirty_index = head_set;
       dirty_ways  = {miss_victim, ~miss_victim};
       dirty_value = 1'b0;
@@ -776,7 +782,10 @@ module cbc_bank
       poison_index = init_set;
       poison_value = 1'b0;
     end else if (flush_busy) begin
-      poison_we    = flush_parity;
+      // A set that is poisoned already needs no write, so the write enable
+      // leaves out the 128-way read of the poisoned flags, which would
+      // otherwise stand ahead of the set groups' clock gates.
+      poison_we    = (flush_state == FLUSH_CHECK) & flush_row_parity;
       poison_index = flush_set;
     end
   end

@@ -9,6 +9,7 @@ module cbc_lane
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Request from cbc_port_in
   input  logic         in_valid,
@@ -322,28 +323,38 @@ module cbc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready & in_valid) begin
-      d_op            <= in_op;
-      d_addr          <= in_addr;
-      d_len           <= in_len;
-      d_id            <= in_id;
-      d_base_plain    <= base_plain[63:0];
-      d_top_plain     <= top_plain;
-      d_base_flip     <= base_flip[63:0];
-      d_top_flip      <= top_flip;
-      d_exp_small     <= exponent < 6'd51;
-      d_last          <= line_last[5:0];
-      d_static_cause  <= entry_cause;
-      d_static_poison <= static_poison;
-      d_tags_fault    <= tags_fault;
-      d_access        <= access_op;
-      d_lookup        <= entry_lookup;
-      d_store         <= entry_store;
-      d_credit        <= entry_lookup & is_cload;
-      d_written       <= granule_written & {4{entry_store}};
-      d_stag          <= in_stag & {4{entry_lookup & is_store}};
-    end
+  // The stage D and C registers take their enables through clock gates. Both
+  // enables wait for the crossbar's grant, which arrives late in the cycle,
+  // and would otherwise fan out to 300 and 85 multiplexers.
+  logic d_clk;
+
+  cbc_clock_gate u_d_gate (
+    .clk         (clk),
+    .enable      (in_ready & in_valid),
+    .test_enable (scan_en),
+    .gclk        (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_op            <= in_op;
+    d_addr          <= in_addr;
+    d_len           <= in_len;
+    d_id            <= in_id;
+    d_base_plain    <= base_plain[63:0];
+    d_top_plain     <= top_plain;
+    d_base_flip     <= base_flip[63:0];
+    d_top_flip      <= top_flip;
+    d_exp_small     <= exponent < 6'd51;
+    d_last          <= line_last[5:0];
+    d_static_cause  <= entry_cause;
+    d_static_poison <= static_poison;
+    d_tags_fault    <= tags_fault;
+    d_access        <= access_op;
+    d_lookup        <= entry_lookup;
+    d_store         <= entry_store;
+    d_credit        <= entry_lookup & is_cload;
+    d_written       <= granule_written & {4{entry_store}};
+    d_stag          <= in_stag & {4{entry_lookup & is_store}};
   end
 
   // --------------------------------------------------------------------------
@@ -426,10 +437,17 @@ module cbc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (d_move) begin
-      c_req_q <= checked;
-    end
+  logic c_clk;
+
+  cbc_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (d_move),
+    .test_enable (scan_en),
+    .gclk        (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_req_q <= checked;
   end
 
   // A credited CLOAD is offered in the cycle that it takes its credit only

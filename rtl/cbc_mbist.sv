@@ -66,7 +66,6 @@ module cbc_mbist (
 
   logic       check_word_q;
   logic       check_dir_q;
-  logic       expect_q;
   logic [3:0] word_error;
   logic [3:0] dir_error;
   logic [7:0] fail_q;
@@ -213,15 +212,20 @@ module cbc_mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
-    expect_q <= data_q;
-  end
+  // Each macro's compare has its own copy of the expected value, since one
+  // flip-flop would drive 512 comparators spread along the south edge. The
+  // copies are kept apart through synthesis.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_expect
+    logic expect_word_q;
+    logic expect_dir_q;
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      word_error[bank] = check_word_q && word_rdata[bank] != {64{expect_q}};
-      dir_error[bank]  = check_dir_q && dir_rdata[bank] != {64{expect_q}};
+    (* keep *) always_ff @(posedge clk) begin
+      expect_word_q <= data_q;
+      expect_dir_q  <= data_q;
     end
+
+    assign word_error[bank] = check_word_q && word_rdata[bank] != {64{expect_word_q}};
+    assign dir_error[bank]  = check_dir_q && dir_rdata[bank] != {64{expect_dir_q}};
   end
 
   always_ff @(posedge clk) begin

@@ -62,6 +62,9 @@ module cbc_port_in
   logic [6:0]        head_exponent_next;
   logic [6:0]        head_exponent;
   logic [127:0]      head_cap;
+  logic [15:0]       from_port;
+  logic [15:0]       head_slot;
+  logic [WIDTH-1:0]  skid_head_data;
 
   // --------------------------------------------------------------------------
   // Port register
@@ -92,9 +95,10 @@ module cbc_port_in
 
   // Entries that arrive while the fence is up are marked, and a marked head is
   // withheld until the fence falls. Marks are dropped once the fence is down.
-  assign head_data  = (skid_count == 2'd0) ? port_data : skid_data[skid_head];
-  assign head_after = (skid_count == 2'd0) ? fence : skid_after[skid_head];
-  assign out_valid  = ((skid_count != 2'd0) | port_valid) & ~(head_after & fence);
+  assign skid_head_data = pick(skid_data[0], skid_data[1], head_slot);
+  assign head_data      = pick(skid_head_data, port_data, from_port);
+  assign head_after     = (skid_count == 2'd0) ? fence : skid_after[skid_head];
+  assign out_valid      = ((skid_count != 2'd0) | port_valid) & ~(head_after & fence);
 
   assign pop  = out_valid & out_ready;
   assign push = port_valid & ~(pop & (skid_count == 2'd0));
@@ -108,8 +112,11 @@ module cbc_port_in
     end
   end
 
+  // The free slot takes the port register whenever it holds a request, pushed
+  // or not, so that the late pop stays off the enables of 404 flip-flops. A
+  // request that bypasses the buffer leaves a copy in a slot that counts as free.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (port_valid) begin
       skid_data[skid_head ^ skid_count[0]] <= port_data;
     end
   end
@@ -129,6 +136,37 @@ module cbc_port_in
         skid_after[skid_head ^ skid_count[0]] <= fence;
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Multiplexer selects
+  // --------------------------------------------------------------------------
+
+  // The selects of the bypass and slot multiplexers are registered in sixteen
+  // copies each, every copy driving one slice of about 13 bits, so that no
+  // select net with 200 loads stands ahead of the lane's decode. The copies
+  // are kept apart through synthesis.
+  function automatic logic [WIDTH-1:0] pick(input logic [WIDTH-1:0] low,
+                                            input logic [WIDTH-1:0] high,
+                                            input logic [15:0]      select);
+    logic [WIDTH-1:0] result;
+    for (int i = 0; i < WIDTH; i++) begin
+      result[i] = select[i * 16 / WIDTH] ? high[i] : low[i];
+    end
+    return result;
+  endfunction
+
+  for (genvar copy = 0; copy < 16; copy++) begin : g_select
+    logic from_port_q;
+    logic head_slot_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      from_port_q <= !rst_n || (count_next == 2'd0);
+      head_slot_q <= rst_n && skid_head_next;
+    end
+
+    assign from_port[copy] = from_port_q;
+    assign head_slot[copy] = head_slot_q;
   end
 
   // --------------------------------------------------------------------------
@@ -195,6 +233,8 @@ module cbc_port_in
     if (rst_n) begin
       assert (!(push && (skid_count == 2'd2)))
         else $error("cbc_port_in: skid buffer overflow");
+      assert ((from_port == {16{skid_count == 2'd0}}) && (head_slot == {16{skid_head}}))
+        else $error("cbc_port_in: a multiplexer select differs from the skid state");
       assert (!((skid_count != 2'd0) || port_valid) || (head_exponent == exponent_fields(head_data[128:1])))
         else $error("cbc_port_in: head exponent differs from the head request");
     end

@@ -5,6 +5,7 @@
 module cbc_tt_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [51:12] tt_base,
   input  logic [3:0]   bank_init_done,
 
@@ -135,12 +136,22 @@ module cbc_tt_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      tt_req_addr  <= {tt_base + 40'(chosen_word[37:9]), chosen_word[8:0], 3'b000};
-      tt_req_id    <= {epoch, chosen_bank};
-      tt_req_data  <= chosen_data;
-    end
+  // The request fields are clocked through a gate, since their enable waits
+  // for tt_req_ready, which arrives late from the scheduler, and would
+  // otherwise fan out to 116 multiplexers.
+  logic request_clk;
+
+  cbc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    tt_req_addr <= {tt_base + 40'(chosen_word[37:9]), chosen_word[8:0], 3'b000};
+    tt_req_id   <= {epoch, chosen_bank};
+    tt_req_data <= chosen_data;
   end
 
   // --------------------------------------------------------------------------

@@ -300,6 +300,7 @@ module dundeen_cbc
   ) u_lane0 (
     .clk             (clk),
     .rst_n           (ready_enable),
+    .scan_en         (scan_en),
     .in_valid        (port_valid[0]),
     .in_ready        (port_ready[0]),
     .in_op           (port_op[0]),
@@ -330,6 +331,7 @@ module dundeen_cbc
   ) u_lane1 (
     .clk             (clk),
     .rst_n           (ready_enable),
+    .scan_en         (scan_en),
     .in_valid        (port_valid[1]),
     .in_ready        (port_ready[1]),
     .in_op           (port_op[1]),
@@ -360,6 +362,7 @@ module dundeen_cbc
   ) u_lane2 (
     .clk             (clk),
     .rst_n           (ready_enable),
+    .scan_en         (scan_en),
     .in_valid        (port_valid[2]),
     .in_ready        (port_ready[2]),
     .in_op           (port_op[2]),
@@ -390,6 +393,7 @@ module dundeen_cbc
   ) u_lane3 (
     .clk             (clk),
     .rst_n           (ready_enable),
+    .scan_en         (scan_en),
     .in_valid        (port_valid[3]),
     .in_ready        (port_ready[3]),
     .in_op           (port_op[3]),
@@ -753,6 +757,7 @@ module dundeen_cbc
   cbc_tt_port u_tt_port (
     .clk            (clk),
     .rst_n          (ready_enable),
+    .scan_en        (scan_en),
     .tt_base        (tt_base),
     .bank_init_done (bank_init_done),
     .bank_valid     (bank_tt_valid),

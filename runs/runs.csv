@@ -1,0 +1,13 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+r01_base,2026-12-20,working tree,place,-725.9,-1719938.5,4.1,0.0990,,14224,76777,committed RTL with ABC by module at 943 ps
+r02_flat,2026-12-20,working tree,place,-457.0,-72189.0,4.0,0.202,,13786,73117,flat ABC at 600 ps and the first RTL fixes
+r02_flat,2026-12-20,working tree,timing,20.3,0.0,4.0,0.202,,13789,73134,setup repair at a 20 ps margin with 0 failing in func and mbist
+r03_headrtl,2026-12-20,working tree,place,-304.3,-736807.5,,0.202,,14043,76063,committed RTL with the flat synthesis of r02_flat (func only)
+r03_headrtl,2026-12-20,working tree,timing,-19.3,-1807.9,4.0,0.202,,14050,76075,328 failing in func and 319 in mbist
+r04_final,2026-12-20,working tree,place,-511.7,-244220.7,4.0,0.205,,13744,72928,tag-table clock gate and CI sequence of 647 s
+r04_final,2026-12-20,working tree,timing,-3.0,-10.2,4.0,0.205,,13752,72971,6 failing in func and 5 in mbist
+r05_final,2026-12-20,working tree,place,,,,0.0988,,,,wire length doubled in global placement and run stopped
+r06_final,2026-12-20,working tree,place,-275.9,-35635.1,4.0,0.0997,,13766,73376,target density 0.65 and final RTL
+r06_final,2026-12-20,working tree,timing,20.0,0.0,4.0,0.0997,,13768,73378,0 failing in func and mbist with 0.9% SLVT
+r07_scan,2026-12-20,working tree,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,r06_final with the scan chains stitched after global placement
+r07_scan,2026-12-20,working tree,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,2 failing in func and mbist in bank 1 behind the head set index
