@@ -79,13 +79,14 @@ set scan_inputs [get_ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$jtag_clock -max [expr {0.25 * $jtag_period}] $jtag_inputs
 set_input_delay  {*}$jtag_clock -min 0                            $jtag_inputs
-set_output_delay {*}$jtag_clock -max [expr {0.25 * $jtag_period}] [get_ports tdo]
-set_output_delay {*}$jtag_clock -min 0                            [get_ports tdo]
+# Chain 7 ends in the TAP's scanned flip-flops, so scan_out[7] leaves on tck.
+set_output_delay {*}$jtag_clock -max [expr {0.25 * $jtag_period}] [get_ports {tdo scan_out[7]}]
+set_output_delay {*}$jtag_clock -min 0                            [get_ports {tdo scan_out[7]}]
 
 set_input_delay  {*}$core_clock -max [expr {0.25 * $core_period}] $scan_inputs
 set_input_delay  {*}$core_clock -min 0                            $scan_inputs
-set_output_delay {*}$core_clock -max [expr {0.25 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0                            [get_ports scan_out*]
+set_output_delay {*}$core_clock -max [expr {0.25 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_clock -min 0                            [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ----------------------------------------------------------------------------
 # Core reset

@@ -56,7 +56,7 @@ set budget     [expr {0.25 * $shift_period}]
 # With test_mode high, rst_n bypasses its synchronizer and is a clocked input.
 set jtag_inputs [get_ports {tms tdi trst_n}]
 set core_inputs [get_ports -filter "direction == input" {req* chk* tt_* rsp_* scan_* test_mode rst_n}]
-set core_outputs [get_ports -filter "direction == output" {req* chk* tt_* rsp_* err_* scan_*}]
+set core_outputs [get_ports -filter "direction == output" {req* chk* tt_* rsp_* err_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 set_input_delay  {*}$core_clock -max $budget $core_inputs
 set_input_delay  {*}$core_clock -min 0       $core_inputs
@@ -65,5 +65,6 @@ set_output_delay {*}$core_clock -min 0       $core_outputs
 
 set_input_delay  {*}$jtag_clock -max $budget $jtag_inputs
 set_input_delay  {*}$jtag_clock -min 0       $jtag_inputs
-set_output_delay {*}$jtag_clock -max $budget [get_ports tdo]
-set_output_delay {*}$jtag_clock -min 0       [get_ports tdo]
+# Chain 7 ends in the TAP's scanned flip-flops, so scan_out[7] leaves on tck.
+set_output_delay {*}$jtag_clock -max $budget [get_ports {tdo scan_out[7]}]
+set_output_delay {*}$jtag_clock -min 0       [get_ports {tdo scan_out[7]}]

@@ -55,3 +55,4 @@ report_design_area
 source flow/vt_share.tcl
 
 write_db $::env(FLOW_OUT)/place/$::env(FLOW_TOP).odb
+write_verilog $::env(FLOW_OUT)/place/$::env(FLOW_TOP).v

@@ -5,7 +5,7 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model model-test vectors vectors-check views xcheck function early test
+.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift test
 
 # ----------------------------------------------------------------------------
 # Models
@@ -49,3 +49,23 @@ xcheck:
 function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function -j $(SIGNOFF_JOBS)
+
+# Constraints and taps of the placed database, before routing
+early: $(call STAGE_DB,place)
+	signoff run $(SIGNOFF_CONFIG) --early $(call STAGE_DB,place) \
+	  --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
+
+# Scan chains of the placed database against its chain report, and a shift of
+# known patterns through every chain of its netlist
+check-scan: $(call STAGE_DB,place)
+	openroad -python -exit -no_splash scripts/check_scan.py $(call STAGE_DB,place) $(FLOW_OUT)/scan/chains.txt
+
+scan-shift: $(call STAGE_DB,place)
+	scripts/scan_shift.py $(FLOW_OUT)/place/$(FLOW_TOP).v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan/shift
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test:
+	scripts/run_tests.sh

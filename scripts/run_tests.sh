@@ -33,9 +33,11 @@ step model-test      make model-test
 step vectors         make vectors-check
 step function        make function
 step xcheck          make xcheck
-step flow            make place-ci
+step flow            make place
 step early           make early
 step floorplan       make check-floorplan
+step scan            make check-scan
+step scan-shift      make scan-shift
 
 echo
 [ "$failed" = 0 ] || echo "failed: ${failures[*]}"
