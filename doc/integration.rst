@@ -125,22 +125,26 @@ and are spread under its 16.72 um column.
 
 The block uses the bumps of the chip's bump map that lie over it. The rule and its
 derivation are given in the specification (*Dundeen-CBC specification*, Section
-14.2). For the planned outline of 180 x 106 um the bumps are those of the following
-table, each a 16 um square pad, with the pad extent given in um.
+14.2). The outline from the trial synthesis is a die of 209.57 x 124.20 um, with
+its centre at (104.79, 62.10) um, and the bumps over it are those of the following
+table, each a 16 um square pad, with the pad extent given in um. Rows 75 um above
+and below the centre and columns 125 um either side of it fall outside the die.
 
 ====== ======== ======== ====== ================ ================
 Bump   x (um)   y (um)   Net    Pad x            Pad y
 ====== ======== ======== ====== ================ ================
-1      15       28       VSS    7 to 23          20 to 36
-2      65       28       VDD    57 to 73         20 to 36
-3      115      28       VSS    107 to 123       20 to 36
-4      165      28       VDD    157 to 173       20 to 36
-5      15       78       VDD    7 to 23          70 to 86
-6      65       78       VSS    57 to 73         70 to 86
-7      115      78       VDD    107 to 123       70 to 86
-8      165      78       VSS    157 to 173       70 to 86
+1      29.79    37.10    VSS    21.79 to 37.79   29.10 to 45.10
+2      79.79    37.10    VDD    71.79 to 87.79   29.10 to 45.10
+3      129.79   37.10    VSS    121.79 to 137.79 29.10 to 45.10
+4      179.79   37.10    VDD    171.79 to 187.79 29.10 to 45.10
+5      29.79    87.10    VDD    21.79 to 37.79   79.10 to 95.10
+6      79.79    87.10    VSS    71.79 to 87.79   79.10 to 95.10
+7      129.79   87.10    VDD    121.79 to 137.79 79.10 to 95.10
+8      179.79   87.10    VSS    171.79 to 187.79 79.10 to 95.10
 ====== ======== ======== ====== ================ ================
 
 Each bump feeds the M9 straps of its net under the part of its pad over the die.
-The outline is recomputed from the first synthesis and frozen with the RTL, and the
-table is then recomputed by the same rule.
+The feed points are listed by ``make power-sources`` (``scripts/bump_sources.py``)
+from the power grid and stand in the sign-off configuration. The outline follows
+synthesis until the RTL is frozen, and the table and the feed points are then made
+again by the same rule.

@@ -479,8 +479,13 @@ The outline is a rectangle of 1.7:1 with the long side horizontal. The planned
 cells take about 6,000 um2 (50,000 cells at 0.12 um2 on average), and the eight
 macros take 4,254 um2 (four of 702.2 um2 and four of 361.2 um2). At 54% utilization
 they need 18,990 um2, which gives 105.7 x 179.7 um at 1.7:1. The planned outline is
-therefore 180 x 106 um. It is recomputed from the first synthesis and frozen with
-the RTL.
+therefore 180 x 106 um.
+
+The trial synthesis gave 68,100 cells. Placed with scan flip-flops, port buffers,
+taps and timing repair, they take 13,770 um2 with the macros, and the outline that
+holds them at 54% is a core of 207.41 x 122.04 um in a die of 209.57 x 124.20 um
+(run r07_scan, 54.4% placed). That outline replaces the planned one, and is frozen
+with the RTL.
 
 12.2 Placement
 --------------
@@ -560,7 +565,10 @@ over the die, the nearest edge of a pad being 7 um from the west edge and from t
 east edge. The bump at (65, 28) um is VDD, the row y = 28 um reads VSS, VDD, VSS,
 VDD from west to east, and the row y = 78 um reads VDD, VSS, VDD, VSS. The bump
 table is given in the integration notes. The positions are recomputed by the same
-rule when the outline is recomputed from the first synthesis.
+rule when the outline is recomputed from the first synthesis. For the trial
+outline of 209.57 x 124.20 um the centre is at (104.79, 62.10) um, the columns are
+at x = 29.79, 79.79, 129.79 and 179.79 um and the rows at y = 37.10 and 87.10 um,
+and the bump at (79.79, 37.10) um is VDD.
 
 14.3 Power for IR
 -----------------
