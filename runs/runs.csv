@@ -9,5 +9,7 @@ r04_final,2026-12-20,working tree,timing,-3.0,-10.2,4.0,0.205,,13752,72971,6 fai
 r05_final,2026-12-20,working tree,place,,,,0.0988,,,,wire length doubled in global placement and run stopped
 r06_final,2026-12-20,working tree,place,-275.9,-35635.1,4.0,0.0997,,13766,73376,target density 0.65 and final RTL
 r06_final,2026-12-20,working tree,timing,20.0,0.0,4.0,0.0997,,13768,73378,0 failing in func and mbist with 0.9% SLVT
-r07_scan,2026-12-20,working tree,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,r06_final with the scan chains stitched after global placement
-r07_scan,2026-12-20,working tree,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,2 failing in func and mbist in bank 1 behind the head set index
+r07_scan,2026-12-20,0eba1c4,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,r06_final with the scan chains stitched after global placement
+r07_scan,2026-12-20,0eba1c4,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,2 failing in func and mbist in bank 1 behind the head set index
+r08_ci,2026-12-20,427ed10,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,clean clone through .ci/run (9 passed in 14.4 min); same figures as r07_scan
+r08_ci,2026-12-20,427ed10,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,make timing on the CI build; 2 failing in func and mbist; SLVT 1.5%
