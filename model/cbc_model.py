@@ -452,8 +452,13 @@ class CbcModel:
         way.dirty = False
 
     def _flush(self):
+        # The walker checks each row's parity as a lookup does, so an error that
+        # no lookup has found yet poisons its set here and is neither written back
+        # nor invalidated.
         if self.corrupt:
-            raise Undefined("flush over a directory error that no lookup has found")
+            self.poisoned_sets |= self.corrupt
+            self.corrupt.clear()
+            self.err_parity = True
         for bank in range(BANKS):
             for index in range(SETS):
                 if (bank, index) in self.poisoned_sets:

@@ -305,6 +305,19 @@ def test_flush_writes_back_tag_word():
     assert model.table == {0x3_4000_0020_0000: 0x10, 0x3_4000_0020_0010: 0x10}
 
 
+def test_flush_skips_undetected_parity_error():
+    # The walker finds the error itself: the set is poisoned, err_parity is set,
+    # and its dirty word is neither written back nor invalidated
+    model = opened()
+    assert store(model, GRANULE, stag=0x1).cause == CAUSE_NONE
+    model.corrupt_directory(*split_address(GRANULE)[:2])
+    assert not model.err_parity
+    assert model.request(OP_CFG, REG_FLUSH).cause == CAUSE_NONE
+    assert model.err_parity
+    assert model.table == {}
+    assert store(model, GRANULE).cause == CAUSE_PARITY
+
+
 # ----------------------------------------------------------------------------
 # Tag state and tracker
 # ----------------------------------------------------------------------------
