@@ -171,7 +171,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend order [list $latch clk {*}[lrange [lindex $jtag_order 0] 2 3]] {*}$jtag_order
   }
 
-  set previous [port_net [format {scan_in\[%d\]} $chain]]
+  set previous [port_net [format {scan_in[%d]} $chain]]
   set point    $port_point
   set wire     0.0
   set inverted 0
@@ -200,7 +200,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # scan_out is tied low in the RTL, through a buffer from the tie cell. That
   # buffer is moved to the chain's end, or a new one is made.
-  set output_net [port_net [format {scan_out\[%d\]} $chain]]
+  set output_net [port_net [format {scan_out[%d]} $chain]]
   set driver NULL
   foreach iterm [$output_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }

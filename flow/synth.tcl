@@ -85,8 +85,9 @@ set abc_script "+strash;&get,-n;&st;&syn2;&if,-g;&st;&synch2;&nf,{D};&put;buffer
 abc -D $::env(SYNTH_DELAY_PS) -constr $out/abc.constr {*}$abc_liberty {*}$dont_use -script $abc_script
 opt_clean -purge
 
+# Ports stay buses, as the RTL declares them, so that the bench runs on the
+# netlist unchanged.
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 

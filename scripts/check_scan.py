@@ -130,7 +130,7 @@ def scan_loads(net, inverted):
 
 def trace(block, chain):
     """Elements of one chain as (instance name, cell, clock, inverted)."""
-    port = block.findBTerm(f"scan_in\\[{chain}\\]")
+    port = block.findBTerm(f"scan_in[{chain}]")
     if not check(port is not None and port.getNet() is not None, f"chain {chain}: scan_in[{chain}] drives nothing"):
         return []
     elements = []
@@ -143,7 +143,7 @@ def trace(block, chain):
             return elements
         kind, target, inverted = loads[0]
         if kind == "port":
-            check(target.getName() == f"scan_out\\[{chain}\\]",
+            check(target.getName() == f"scan_out[{chain}]",
                   f"chain {chain} ends on {target.getName()}, not on scan_out[{chain}]")
             check(not elements or int(inverted) == elements[-1].inverted,
                   f"chain {chain}: an inverter stands between the last element and scan_out[{chain}]")

@@ -26,8 +26,7 @@ module scan_shift_tb;
   // ==========================================================================
 
   // Both clocks come from the tester in phase, as in constraints/shift.sdc.
-  // Ports that take no part in shifting are left open. The netlist has its
-  // buses split into bits.
+  // Ports that take no part in shifting are left open.
   dundeen_cbc dut (
     .clk            (clk),
     .rst_n          (1'b1),
@@ -37,22 +36,8 @@ module scan_shift_tb;
     .trst_n         (1'b1),
     .test_mode      (1'b1),
     .scan_en        (1'b1),
-    .\scan_in[0]   (scan_in[0]),
-    .\scan_in[1]   (scan_in[1]),
-    .\scan_in[2]   (scan_in[2]),
-    .\scan_in[3]   (scan_in[3]),
-    .\scan_in[4]   (scan_in[4]),
-    .\scan_in[5]   (scan_in[5]),
-    .\scan_in[6]   (scan_in[6]),
-    .\scan_in[7]   (scan_in[7]),
-    .\scan_out[0]  (scan_out[0]),
-    .\scan_out[1]  (scan_out[1]),
-    .\scan_out[2]  (scan_out[2]),
-    .\scan_out[3]  (scan_out[3]),
-    .\scan_out[4]  (scan_out[4]),
-    .\scan_out[5]  (scan_out[5]),
-    .\scan_out[6]  (scan_out[6]),
-    .\scan_out[7]  (scan_out[7])
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
