@@ -54,11 +54,15 @@ Closed:
   stitching and setup repair; the placed trial meets the timing bar above.
 - Scan chains (eight, stitched by location) pass the chain check and a shift
   simulation through every chain on the placed netlist.
+- Sign-off's gate-level runs on the synthesized netlist: all ten bench runs,
+  MBIST over JTAG included, pass from three random starts and from all ones
+  (runs/g01_gatesim.rst).
 
 Open:
 - Clock tree, hold repair with a built tree, routing, GDS and the first whole
   sign-off run; clock insertion, skew, IR drop, DRC and LVS are not measured.
-- Gate-level simulation, equivalence and crossings have not been run in CI.
+- Gate-level runs on the final netlist, equivalence and crossings wait for the
+  routed database.
 - RTL freeze has not been declared, so the outline and the bump feed points in
   signoff/dundeen_cbc.toml follow synthesis and must be made again after a change.
 - The design is flat, so there is no timing across levels to run.
