@@ -31,8 +31,8 @@ The findings on ordinary operation are given in the following table.
      - high
      - Dirty and LRU bits are flip-flops. The directory is written only by fills
        and the walkers, and a request at X behind a fill reads it again.
-     - ``test=ordering`` (clearing store to a clean line, eviction by two misses,
-       CLOAD after refill returns 0), ``make model``
+     - ``test=tracker`` (clearing store to a clean line, eviction by two misses,
+       writeback checked, CLOAD after refill returns 0), ``make model``
    * - O2
      - With the word read at edge 6 and the write at edge 7, the next request's
        read fell on the write edge, or a tag-setting store merged into a word read
@@ -166,8 +166,8 @@ The findings on budgets are given in the following table.
      - low
      - Trunk north on M7 in an east strip, then west on M6 in a channel where the
        straps are cut.
-     - ``scripts/check_clock.py`` (insertion at most 350 ps, skew at most 80 ps,
-       every sink)
+     - A clock measurement script (insertion at most 350 ps, skew at most 80 ps,
+       every sink), to be written with the clock tree, which is not built yet
    * - B4
      - With the first bump at (25, 25) um, the east column at x = 175 um overhung
        a 180 um outline by 3 um.

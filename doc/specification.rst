@@ -531,7 +531,7 @@ tree reaches about 7,000 flip-flops and the eight macros. The macro clock pins a
 joined to the register tree after it has been built. Clock buffers are LVT, because
 an RVT tree of this size would exceed the insertion limit. Insertion delay must stay
 at or under 350 ps and skew at or under 80 ps over every sink, macros included.
-``scripts/check_clock.py`` measures both.
+The project's own clock script measures both once the tree is built.
 
 14 Power grid and bump map
 ==========================
