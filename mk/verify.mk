@@ -5,7 +5,7 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift test
+.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -69,3 +69,7 @@ scan-shift: $(call STAGE_DB,place)
 
 test:
 	scripts/run_tests.sh
+
+# Every result that the README and runs/ quote, from committed files: the CI
+# sequence, then setup repair and the Murphi models.
+results: test timing model

@@ -85,6 +85,7 @@ is missing and runs `make test`; a clean clone takes about 15 minutes.
 | `make timing` | Setup repair of the placed design and per-mode timing reports |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make power-sources` | Bump feed points from the power grid |
+| `make results` | Every quoted result from committed files: `make test`, then `make timing` and `make model` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
