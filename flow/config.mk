@@ -23,8 +23,8 @@ TECH_LEF      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# Delay target of abc in ps: the 680 ps of logic and wire that a register
-# path has in the plan's budget, less 80 ps for the wire that abc does not see.
+# Delay target of abc in ps: the 680 ps of logic and wire budgeted for a
+# register path, less 80 ps for the wire that abc does not see.
 SYNTH_DELAY_PS   ?= 600
 # Vt flavours that abc maps to. SLVT is left to timing repair.
 SYNTH_VT         ?= LVT RVT
