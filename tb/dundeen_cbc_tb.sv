@@ -206,6 +206,7 @@ module dundeen_cbc_tb;
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_ON_VALID = 3;
 
   localparam int GEN_OFF      = 0;
   localparam int GEN_RANDOM   = 1;
@@ -818,6 +819,8 @@ module dundeen_cbc_tb;
       return 1'b1;
     if (mode == READY_RANDOM)
       return chance(percent);
+    if (mode == READY_ON_VALID)
+      return (index < 4) ? chk_valid[index] : tt_req_valid;
     if (index < 4) begin
       if (ready_left[index] <= 0) begin
         ready_state[index] = !ready_state[index];
@@ -2061,7 +2064,14 @@ module dundeen_cbc_tb;
       tt_ready_pct  = 0;
       wait_cycles(800);
       tt_ready_pct  = 100;
+
+      // a scheduler that raises ready only once it sees valid, so that a
+      // valid that waits for ready stalls the drain below
+      set_ready_all(READY_ON_VALID);
+      tt_ready_mode = READY_ON_VALID;
+      wait_cycles(600);
       gen_mode = GEN_OFF;
+      wait_quiet();
     end
 
     set_ready_all(READY_ALWAYS);
