@@ -54,3 +54,16 @@ no LRU or poison write shares the cycle. Every write that it loses clears the
 dirty bit of a way that is already invalid, and every read of a dirty bit also
 requires the way to be valid, so it cannot be seen at the ports. Gate-level
 simulation was not run.
+
+5 After the timing changes
+==========================
+
+The timing changes of commit 0eba1c4 rewrote the tag-table port's load term, and
+the same draw then caught 28 of 30: a new survivor (10) held ``~tt_req_valid`` at
+0, so a tag-table request loaded only while ``tt_req_ready`` was already high. The
+scheduler model never raised ready in answer to valid, so the request always went
+out in the end. The back-pressure run gained a phase in which every ready follows
+its valid and the block must then drain, and the mutant fails it ("block did not
+drain within 30000 cycles"). On commit 59cffcf, in a clean clone through
+``.ci/run``, the draw catches 29 of 30 and 20 of 20, with survivor 17 as above,
+and coverage stays at 98.9% of lines and 95.1% of branches.

@@ -31,7 +31,7 @@ run` has been made, and only SIGNOFF PASS counts as sign-off.
 | Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | bench test=workload |
 | Port to checked-request latency without stalls | at most 6 cycles | 5 | bench, every run |
 | Power-virus store rate | reported | 1.55 per cycle | bench test=workload |
-| Mutants caught, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | runs/f01_mutants.rst |
+| Mutants caught, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (commit 59cffcf) | runs/f01_mutants.rst |
 | Coverage, lines and branches | 90% each | 98.9%, 95.1% | runs/f01_mutants.rst |
 | Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,094 synthesized, 73,400 placed | r08_ci |
 | Placed setup WNS at SS, func and mbist | no worse than -47 ps | -2.5 ps, -2.5 ps (TNS -3.8 ps, 2 endpoints each) | r08_ci |
