@@ -63,6 +63,8 @@ export FLOW_MACRO_LEFS FLOW_CELL_LEFS
 export SYNTH_DELAY_PS SYNTH_VT SYNTH_DONT_USE SYNTH_PARAMETERS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTANCE
 export SCAN_SKIP MBIST_SELECT_PIN PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
+export ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS ROUTE_ITERATIONS FINAL_FROM FILL_CELLS
 
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 NETLIST  := $(FLOW_OUT)/synth/$(FLOW_TOP).v
@@ -88,8 +90,12 @@ $(eval $(call stage_settings,scan,SCAN_SKIP))
 $(eval $(call stage_settings,pdn,MACRO_HALO))
 $(eval $(call stage_settings,place,PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS MBIST_SELECT_PIN SYNTH_DONT_USE))
 $(eval $(call stage_settings,timing,SETUP_SLACK_MARGIN SETUP_REPAIR_TNS))
+$(eval $(call stage_settings,cts,CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SETUP_SLACK_MARGIN))
+$(eval $(call stage_settings,grt,ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT))
+$(eval $(call stage_settings,route,ROUTE_ITERATIONS))
+$(eval $(call stage_settings,final,FINAL_FROM FILL_CELLS GDS_ALLOW_EMPTY))
 
-.PHONY: synth floorplan scan pdn place timing power-sources check-floorplan clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing cts grt route final gds pictures power-sources check-floorplan script clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(call STAGE_DB,floorplan)
@@ -98,6 +104,11 @@ pdn:       $(call STAGE_DB,pdn)
 place:     $(call STAGE_DB,place) $(foreach mode,$(MODES),$(FLOW_OUT)/place/timing_$(mode).rpt) \
            $(FLOW_OUT)/place/$(FLOW_TOP).png
 timing:    $(call STAGE_DB,timing) $(foreach mode,$(MODES),$(FLOW_OUT)/timing/timing_$(mode).rpt)
+cts:       $(call STAGE_DB,cts)
+grt:       $(call STAGE_DB,grt)
+route:     $(call STAGE_DB,route)
+final:     $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
+gds:       $(FLOW_OUT)/final/$(FLOW_TOP).gds
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -126,6 +137,37 @@ $(call STAGE_DB,timing): flow/timing.tcl flow/load.tcl flow/vt_share.tcl constra
                          $(FLOW_OUT)/timing/settings $(call STAGE_DB,place)
 	$(call logged,$(@D)/timing.log,$(OPENROAD) flow/timing.tcl)
 
+$(call STAGE_DB,cts): flow/cts.tcl flow/load.tcl flow/summary.tcl flow/vt_share.tcl constraints/func.sdc \
+                      $(FLOW_OUT)/cts/settings $(call STAGE_DB,timing)
+	$(call logged,$(@D)/cts.log,$(OPENROAD) flow/cts.tcl)
+
+$(call STAGE_DB,grt): flow/grt.tcl flow/load.tcl flow/summary.tcl flow/vt_share.tcl constraints/func.sdc \
+                      $(FLOW_OUT)/grt/settings $(call STAGE_DB,cts)
+	$(call logged,$(@D)/grt.log,$(OPENROAD) flow/grt.tcl)
+
+$(call STAGE_DB,route): flow/droute.tcl flow/load.tcl $(FLOW_OUT)/route/settings $(call STAGE_DB,grt)
+	$(call logged,$(@D)/route.log,$(OPENROAD) flow/droute.tcl)
+
+$(call STAGE_DB,final): flow/final.tcl flow/load.tcl flow/summary.tcl flow/vt_share.tcl constraints/func.sdc \
+                        $(FLOW_OUT)/final/settings $(call STAGE_DB,$(FINAL_FROM))
+	$(call logged,$(@D)/final.log,$(OPENROAD) flow/final.tcl)
+
+# The GDS is streamed by KLayout from the final DEF and the kit's cell layouts.
+# The technology file names the LEFs relative to the DEF's folder.
+KLAYOUT_TECH := $(FLOW_OUT)/final/klayout.lyt
+KIT_GDS      := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) --reference-dir $(@D)
+
+$(FLOW_OUT)/final/$(FLOW_TOP).gds: $(call STAGE_DB,final) $(KLAYOUT_TECH)
+	$(call logged,$(FLOW_OUT)/final/gds.log,GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(FLOW_TOP) \
+	  -rd in_def=$(FLOW_OUT)/final/$(FLOW_TOP).def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -140,9 +182,16 @@ endef
 $(eval $(call mode_report,place))
 $(eval $(call mode_report,timing))
 
-$(FLOW_OUT)/place/$(FLOW_TOP).png: flow/picture.tcl flow/picture.py $(call STAGE_DB,place)
-	$(call logged,$(FLOW_OUT)/place/picture.log,$(OPENROAD) flow/picture.tcl)
-	PICTURE_BOXES=$(FLOW_OUT)/place/boxes.txt PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+# Layout pictures of the placed and the final database
+define stage_picture
+$(FLOW_OUT)/$(1)/$(FLOW_TOP).png: flow/picture.tcl flow/picture.py $(call STAGE_DB,$(1))
+	$$(call logged,$(FLOW_OUT)/$(1)/picture.log,PICTURE_STAGE=$(1) $(OPENROAD) flow/picture.tcl)
+	PICTURE_BOXES=$(FLOW_OUT)/$(1)/boxes.txt PICTURE_PNG=$$@ klayout -zz -r flow/picture.py
+endef
+$(eval $(call stage_picture,place))
+$(eval $(call stage_picture,final))
+
+pictures: $(FLOW_OUT)/place/$(FLOW_TOP).png $(FLOW_OUT)/final/$(FLOW_TOP).png
 
 power-sources: $(FLOW_OUT)/pdn/power_sources.toml
 
@@ -158,8 +207,12 @@ SIGNOFF_CONFIG ?= signoff/dundeen_cbc.toml
 check-floorplan: $(call STAGE_DB,place)
 	openroad -python -exit -no_splash scripts/check_floorplan.py $(call STAGE_DB,place) $(SIGNOFF_CONFIG)
 
+# A script of one's own in the flow's environment, such as a timing query
+script:
+	$(OPENROAD) $(SCRIPT)
+
 clean-flow:
-	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place timing)
+	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place timing cts grt route final)
 
 # ============================================================================
 # Verification

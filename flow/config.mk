@@ -76,3 +76,46 @@ SETUP_SLACK_MARGIN ?= 20
 # Percent of the violating endpoints that setup repair works on. At 0 it takes
 # only the worst one, which moves as paths are mended.
 SETUP_REPAIR_TNS   ?= 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT clock cells: the root, the tree, and the buffer that joins each macro's
+# clock pin to the register tree.
+CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
+CTS_BUFFERS      ?= BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
+# Registers per leaf buffer and the leaf cluster's diameter in um
+CTS_CLUSTER_SIZE     ?= 30
+CTS_CLUSTER_DIAMETER ?= 60
+# The tree builder takes the clock gates for macros and gives them a tree of
+# their own. Larger groups of gates make that tree shallower.
+CTS_GATE_CLUSTER_SIZE     ?= 10
+CTS_GATE_CLUSTER_DIAMETER ?= 120
+# Hold margin in ps over both corners, for the difference between the flow's
+# parasitics and sign-off's extraction.
+HOLD_SLACK_MARGIN   ?= 15
+# Hold buffers allowed, in percent of the instances
+HOLD_BUFFER_PERCENT ?= 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's capacity that the global router leaves free
+ROUTE_ADJUSTMENT   ?= 0.25
+# Setup margin in ps kept by repair at global routing, for extraction to come
+ROUTE_SETUP_MARGIN ?= 10
+# Percent of the violating endpoints repaired at global routing. Few are left
+# by then, so all of them are taken.
+ROUTE_REPAIR_TNS   ?= 100
+# Detailed routing passes at most
+ROUTE_ITERATIONS   ?= 64
+# Stage whose database is filled and written out as the final one
+FINAL_FROM         ?= route
+# Fillers and decaps, LVT as the taps
+FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+              DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Cells without a layout in the kit, left empty in the GDS
+GDS_ALLOW_EMPTY ?= fakeram.*

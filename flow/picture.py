@@ -1,12 +1,12 @@
 # ============================================================================
-# picture.py    layout picture of the placed design
+# picture.py    layout picture of a placed or final design
 # ============================================================================
 
 import os
 
 import pya
 
-COLOURS = {"die": 0x000000, "cell": 0x9aa5b1, "macro": 0x2b6cb0, "pin": 0xc53030}
+COLOURS = {"die": 0x000000, "cell": 0x9aa5b1, "macro": 0x2b6cb0, "pin": 0xc53030, "clock": 0xdd6b20}
 
 # ----------------------------------------------------------------------------
 # Boxes

@@ -5,7 +5,8 @@
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift test results
+.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
+        check-clock check-scan-final scan-shift-final ir-picture test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -62,6 +63,38 @@ check-scan: $(call STAGE_DB,place)
 
 scan-shift: $(call STAGE_DB,place)
 	scripts/scan_shift.py $(FLOW_OUT)/place/$(FLOW_TOP).v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan/shift
+
+# Clock insertion delay and skew over every sink of clk, macros included, at
+# both corners, and the SLVT share. CLOCK_SPEF= estimates the parasitics.
+CLOCK_DB   ?= $(call STAGE_DB,final)
+CLOCK_SPEF ?= $(FLOW_OUT)/final/$(FLOW_TOP).spef
+
+check-clock: $(CLOCK_DB)
+	openroad -python -exit -no_splash -threads $(FLOW_THREADS) scripts/check_clock.py $(CLOCK_DB) $(CLOCK_SPEF)
+
+# The same two checks on the final database and netlist, after the tree, hold
+# repair and routing have put buffers into the chains
+check-scan-final: $(call STAGE_DB,final)
+	openroad -python -exit -no_splash scripts/check_scan.py $(call STAGE_DB,final) $(FLOW_OUT)/scan/chains.txt
+
+scan-shift-final: $(call STAGE_DB,final)
+	scripts/scan_shift.py $(FLOW_OUT)/final/$(FLOW_TOP).v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/final/shift
+
+# ----------------------------------------------------------------------------
+# IR-drop pictures
+# ----------------------------------------------------------------------------
+
+# Drawn from the ir/ and placement/ folders of a finished sign-off run. The
+# supply is the nom_voltage of the typical libraries, at which sign-off
+# solves the grid.
+IR_RUN         ?= $(SIGNOFF_OUT)/$(FLOW_TOP)
+IR_SUPPLY      ?= 0.7
+IR_PICTURE_VDD ?= doc/figures/ir_vdd.png
+IR_PICTURE_VSS ?= doc/figures/ir_vss.png
+
+ir-picture:
+	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VDD $(IR_PICTURE_VDD) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY)
+	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VSS $(IR_PICTURE_VSS) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
