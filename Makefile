@@ -65,6 +65,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO EAST_STRIP TAP_DISTAN
 export SCAN_SKIP MBIST_SELECT_PIN PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN SETUP_REPAIR_TNS
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 export ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS ROUTE_ITERATIONS FINAL_FROM FILL_CELLS
+export ECO_SETUP_MARGIN ECO_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_CLOCK_SLEW_PS
 
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 NETLIST  := $(FLOW_OUT)/synth/$(FLOW_TOP).v
@@ -93,9 +94,11 @@ $(eval $(call stage_settings,timing,SETUP_SLACK_MARGIN SETUP_REPAIR_TNS))
 $(eval $(call stage_settings,cts,CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT SETUP_SLACK_MARGIN))
 $(eval $(call stage_settings,grt,ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT))
 $(eval $(call stage_settings,route,ROUTE_ITERATIONS))
+$(eval $(call stage_settings,eco,ECO_SETUP_MARGIN ECO_ROUNDS))
+$(eval $(call stage_settings,eco_route,ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_CLOCK_SLEW_PS ROUTE_ITERATIONS))
 $(eval $(call stage_settings,final,FINAL_FROM FILL_CELLS GDS_ALLOW_EMPTY))
 
-.PHONY: synth floorplan scan pdn place timing cts grt route final gds pictures power-sources check-floorplan script clean-flow FORCE
+.PHONY: synth floorplan scan pdn place timing cts grt route eco eco_route final gds pictures power-sources check-floorplan script clean-flow FORCE
 
 synth:     $(NETLIST)
 floorplan: $(call STAGE_DB,floorplan)
@@ -107,6 +110,8 @@ timing:    $(call STAGE_DB,timing) $(foreach mode,$(MODES),$(FLOW_OUT)/timing/ti
 cts:       $(call STAGE_DB,cts)
 grt:       $(call STAGE_DB,grt)
 route:     $(call STAGE_DB,route)
+eco:       $(call STAGE_DB,eco)
+eco_route: $(call STAGE_DB,eco_route)
 final:     $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
 gds:       $(FLOW_OUT)/final/$(FLOW_TOP).gds
 
@@ -147,6 +152,16 @@ $(call STAGE_DB,grt): flow/grt.tcl flow/load.tcl flow/summary.tcl flow/vt_share.
 
 $(call STAGE_DB,route): flow/droute.tcl flow/load.tcl $(FLOW_OUT)/route/settings $(call STAGE_DB,grt)
 	$(call logged,$(@D)/route.log,$(OPENROAD) flow/droute.tcl)
+
+$(call STAGE_DB,eco): flow/eco.tcl flow/eco_apply.tcl flow/load.tcl constraints/func.sdc $(FLOW_OUT)/eco/settings \
+                      $(call STAGE_DB,route)
+	$(call logged,$(@D)/eco.log,$(OPENROAD) flow/eco.tcl)
+	$(call logged,$(@D)/eco_apply.log,$(OPENROAD) flow/eco_apply.tcl)
+
+$(call STAGE_DB,eco_route): flow/eco_route.tcl flow/eco_route_apply.tcl flow/load.tcl constraints/func.sdc \
+                            $(FLOW_OUT)/eco_route/settings $(call STAGE_DB,eco)
+	$(call logged,$(@D)/eco_route.log,$(OPENROAD) flow/eco_route.tcl)
+	$(call logged,$(@D)/eco_route_apply.log,$(OPENROAD) flow/eco_route_apply.tcl)
 
 $(call STAGE_DB,final): flow/final.tcl flow/load.tcl flow/summary.tcl flow/vt_share.tcl constraints/func.sdc \
                         $(FLOW_OUT)/final/settings $(call STAGE_DB,$(FINAL_FROM))
@@ -212,7 +227,7 @@ script:
 	$(OPENROAD) $(SCRIPT)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place timing cts grt route final)
+	rm -rf $(addprefix $(FLOW_OUT)/,synth floorplan scan pdn place timing cts grt route eco eco_route final)
 
 # ============================================================================
 # Verification

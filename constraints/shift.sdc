@@ -68,3 +68,15 @@ set_input_delay  {*}$jtag_clock -min 0       $jtag_inputs
 # Chain 7 ends in the TAP's scanned flip-flops, so scan_out[7] leaves on tck.
 set_output_delay {*}$jtag_clock -max $budget [get_ports {tdo scan_out[7]}]
 set_output_delay {*}$jtag_clock -min 0       [get_ports {tdo scan_out[7]}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and tck
+# ----------------------------------------------------------------------------
+
+# Both clocks run at the shift period from their own ports, with about 230 ps
+# between their insertion delays. Chain 7 passes from clk to tck through its
+# lockup latch, and that direction keeps its checks. From tck to clk only the
+# MBIST start level runs, into the D pin of its synchronizer, which the scan
+# flop ignores while scan_en is high and whose first stage is not observed in
+# capture, so that direction has no hold check.
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]

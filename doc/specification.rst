@@ -531,7 +531,19 @@ tree reaches about 7,000 flip-flops and the eight macros. The macro clock pins a
 joined to the register tree after it has been built. Clock buffers are LVT, because
 an RVT tree of this size would exceed the insertion limit. Insertion delay must stay
 at or under 350 ps and skew at or under 80 ps over every sink, macros included.
-The project's own clock script measures both once the tree is built.
+Both are measured without derates, at each corner, by ``scripts/check_clock.py``,
+and the slow corner binds.
+
+The tree builder treats the 59 clock gates as macros and gives them a tree of their
+own, then pads the register tree with delay buffers to match the gated branches.
+Registers are clustered 30 to a leaf within 60 um, and clock gates ten to a group
+within 120 um, which keeps the gated branches one level shorter than the stock
+setting. The tree builder's own repeaters on the clock nets are swapped for LVT
+cells. The eight macros' clock pins are taken off the clock net before the tree is
+built. Each then gets a BUFx8 beside its pin, driven from the output of an ungated
+clock buffer, chosen so that the macro's arrival comes nearest the registers' mean.
+A macro must never be clocked from behind a clock gate, because its clock would stop
+with that gate's registers.
 
 14 Power grid and bump map
 ==========================

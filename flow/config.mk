@@ -112,10 +112,21 @@ ROUTE_SETUP_MARGIN ?= 10
 ROUTE_REPAIR_TNS   ?= 100
 # Detailed routing passes at most
 ROUTE_ITERATIONS   ?= 64
-# Stage whose database is filled and written out as the final one
-FINAL_FROM         ?= route
-# Fillers and decaps, LVT as the taps
-FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-              DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+# Setup margin in ps of the repair on the routed database, against its extraction
+ECO_SETUP_MARGIN   ?= 5
+# Rounds of Vt swaps on the routed database at most
+ECO_ROUNDS         ?= 6
+# Hold margin in ps at the fast corner and the buffer of the routed ECO, and
+# the slew at SS above which a clock leaf driver is moved to its registers
+ECO_HOLD_MARGIN    ?= 10
+ECO_HOLD_BUFFER    ?= BUFx2_ASAP7_75t_R
+ECO_CLOCK_SLEW_PS  ?= 60
+# Stage whose database is filled and written out as the final one: route,
+# eco or eco_route
+FINAL_FROM         ?= eco
+# Fillers of each Vt, since a gap takes the implant of the cells beside it.
+# Decaps placed after routing can break spacing to the wires, and they do
+# nothing for static drop.
+FILL_CELLS ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 # Cells without a layout in the kit, left empty in the GDS
 GDS_ALLOW_EMPTY ?= fakeram.*

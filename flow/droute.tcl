@@ -7,10 +7,8 @@ source flow/load.tcl
 
 if {![grt::have_routes]} { error "the database has no global routes" }
 
-set layers [split $::env(SIGNAL_LAYERS) -]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route \
-  -bottom_routing_layer [lindex $layers 0] \
-  -top_routing_layer [lindex $layers 1] \
   -output_drc $::env(FLOW_OUT)/route/drc.rpt \
   -drc_report_iter_step 5 \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \

@@ -5,7 +5,7 @@
 read_db $::env(FLOW_OUT)/$::env(FINAL_FROM)/$::env(FLOW_TOP).odb
 source flow/load.tcl
 
-# Every free site gets a filler, LVT as the taps.
+# Fillers in every free site
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect

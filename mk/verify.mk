@@ -6,7 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
-        check-clock check-scan-final scan-shift-final ir-picture test results
+        check-clock check-scan-final scan-shift-final ir-picture signoff test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -103,6 +103,11 @@ ir-picture:
 test:
 	scripts/run_tests.sh
 
+# The whole sign-off run on the final database and GDS
+signoff: views $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(SIGNOFF_JOBS)
+
 # Every result that the README and runs/ quote, from committed files: the CI
-# sequence, then setup repair and the Murphi models.
-results: test timing model
+# sequence, the flow to GDS with its own checks, the whole sign-off run and its
+# pictures, and the Murphi models.
+results: test timing final check-clock check-scan-final scan-shift-final signoff pictures ir-picture model

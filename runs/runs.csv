@@ -13,3 +13,5 @@ r07_scan,2026-12-20,0eba1c4,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,r06_fi
 r07_scan,2026-12-20,0eba1c4,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,2 failing in func and mbist in bank 1 behind the head set index
 r08_ci,2026-12-20,427ed10,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,clean clone through .ci/run (9 passed in 14.4 min); same figures as r07_scan
 r08_ci,2026-12-20,427ed10,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,make timing on the CI build; 2 failing in func and mbist; SLVT 1.5%
+r09_cts,2026-12-20,353020d,cts,-4.2,-4.2,12.7,,,14561,81823,clusters of 30 registers and ten gates; insertion 292.0-345.6 ps and skew 53.6 ps at SS (placement parasitics)
+r10_route,2026-12-20,353020d,grt,-35.6,-103.9,15.0,0,,14630,82584,global route with repair on its parasitics; 5 endpoints failing in the tracker's entry tags

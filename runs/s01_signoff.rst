@@ -1,0 +1,72 @@
+=======================================
+Run s01_signoff: the whole sign-off runs
+=======================================
+
+1 Runs
+======
+
+``signoff run signoff/dundeen_cbc.toml --record`` ran on eight cores in the
+modes func, mbist and shift at the SS, TT and FF corners, each time on the
+database and GDS that ``make final`` had just written. Every run took about
+25 minutes.
+
+=====  ====================================  ====================================
+Run    Database                              Verdict
+=====  ====================================  ====================================
+1      routed (run r10_route)                FAIL, 25 passed, 3 failed
+2      routed, Vt repair written after       FAIL, 22 passed, 6 failed
+       extraction
+3      routed, Vt repair on a clean copy,    see Section 4
+       routed ECO
+=====  ====================================  ====================================
+
+2 Run 1
+=======
+
+The checks of the bench, coverage, mutants, gate-level runs on both netlists
+(MBIST over JTAG included), equivalence, the RTL proof, structure, crossings,
+placement, macros, grid, routing, power, IR drop, DRC and LVS passed. Slack,
+clocks and electrical failed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.064064 ns, u_bank3.alloc_line[21]_reg/QN to u_tracker.entry_tag[2]_reg/D; 67 of 20152 endpoints miss
+   fail hold/func/FF: -0.024764 ns, scan_in[0] to u_bank3.out_slot[1][9]_reg/SI; 5 of 20147 endpoints miss
+   fail hold/shift/SS: -0.19452 ns, u_tap.mbist_start_reg/QN to u_mbist.u_start_sync.sync_stage1_q_reg/D
+   fail slew/func/TT: 120.87 ps (at most 60), u_tracker.entry_granule[3]_reg/CLK; 27 of 9765 pins over
+   fail slew/func/SS: 193 pins over; worst _067760_/B 0.387 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _090808_/Y 23.55 fF (at most 23.04)
+
+The shift-mode hold miss is the MBIST start level from the TAP into its
+synchronizer. In shift mode both clocks run at 10 ns from their own ports, and
+the tck tree is about 230 ps shorter than the clk tree. From tck to clk only
+that level runs, into a D pin that the scan flop ignores while scan_en is
+high, so shift.sdc now has a hold false path from tck to clk with that reason.
+The clk to tck direction, which chain 7 takes through its lockup latch, keeps
+its checks.
+
+3 Run 2
+=======
+
+The Vt repair of ``flow/eco.tcl`` took setup to -14.7 ps (4 endpoints) and the
+slew misses from 193 to 61 pins, exactly as the flow's own extraction had
+given. But routing, DRC and LVS now failed, with 12,278 corner-spacing markers,
+18,472 V1 enclosure markers and 15 M2 shapes of the database missing from the
+GDS. The repair had written its database in the session that had extracted the
+parasitics, and that database had lost the router's patches. The swaps are now
+written to a list and made on a clean copy of the routed database
+(``flow/eco_apply.tcl``), so that no database is written after an extraction.
+
+The other figures of run 2 stand for the design as routed:
+
+==========================  ==================  =========================
+Figure                      Value               Bar
+==========================  ==================  =========================
+IR drop, worst rail         1.58% (11.03 mV)    2.4% of 0.7 V
+Power in the virus window   36.61 mW            reported
+Macro power                 13.01 mW            12.8 mW of estimates
+Clock arrival, mean at SS   300.5 ps            reported
+Clock skew, sign-off        79.4 ps             reported
+Port skew                   43.5 ps             47 ps (5% of the period)
+Utilization                 57.8%               reported
+==========================  ==================  =========================

@@ -83,9 +83,18 @@ is missing and runs `make test`; a clean clone takes about 15 minutes.
 | `make model` | Murphi model checking, several minutes |
 | `make place` | Synthesis, floorplan, scan swap, power grid, placement with scan stitching, electrical repair, reports and picture |
 | `make timing` | Setup repair of the placed design and per-mode timing reports |
+| `make cts` | Clock tree, macro clock buffers, setup and hold repair with the tree built |
+| `make grt` | Global routing and repair on its parasitics |
+| `make route` | Detailed routing |
+| `make eco` | Setup and hold repair on the routed database against its extraction, then incremental routing |
+| `make final` | Fillers, final database, netlist, DEF and SPEF, and the GDS streamed by KLayout |
+| `make check-clock` | Clock insertion delay and skew over every sink, macros included, and the SLVT share |
+| `make check-scan-final`, `make scan-shift-final` | Chain check and scan shift simulation on the final database and netlist |
+| `make signoff` | The whole `signoff run` on the final database and GDS |
+| `make pictures`, `make ir-picture` | Layout pictures of the placed and final designs, and the IR-drop maps of the whole run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make power-sources` | Bump feed points from the power grid |
-| `make results` | Every quoted result from committed files: `make test`, then `make timing` and `make model` |
+| `make results` | Every quoted result from committed files: `make test`, the flow to GDS with its own checks, the whole sign-off run, the pictures and `make model` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
