@@ -166,8 +166,9 @@ The findings on budgets are given in the following table.
      - low
      - Trunk north on M7 in an east strip, then west on M6 in a channel where the
        straps are cut.
-     - A clock measurement script (insertion at most 350 ps, skew at most 80 ps,
-       every sink), to be written with the clock tree, which is not built yet
+     - ``scripts/check_clock.py`` (insertion at most 350 ps, skew at most 80 ps,
+       every sink). On the final database it fails both (run s01_signoff), and the
+       trunk follows the global router onto M4 and M5, so the fix is not in place
    * - B4
      - With the first bump at (25, 25) um, the east column at x = 175 um overhung
        a 180 um outline by 3 um.

@@ -15,3 +15,7 @@ r08_ci,2026-12-20,427ed10,place,-275.9,-38393.4,4.0,0.0997,,13769,73399,clean cl
 r08_ci,2026-12-20,427ed10,timing,-2.5,-3.8,4.0,0.0997,,13770,73400,make timing on the CI build; 2 failing in func and mbist; SLVT 1.5%
 r09_cts,2026-12-20,353020d,cts,-4.2,-4.2,12.7,,,14561,81823,clusters of 30 registers and ten gates; insertion 292.0-345.6 ps and skew 53.6 ps at SS (placement parasitics)
 r10_route,2026-12-20,353020d,grt,-35.6,-103.9,15.0,0,,14630,82584,global route with repair on its parasitics; 5 endpoints failing in the tracker's entry tags
+r10_route,2026-12-20,353020d,route,-64.1,-835.5,-0.04,0,0,14630,82584,detailed route in 102 min with no violation; timing from the flow's own OpenRCX extraction
+r10_route,2026-12-20,267c674,eco,-14.7,-31.1,-0.04,0,0,14630,82584,758 cells swapped to a faster Vt along the failing paths; no wire changed
+s01_signoff,2026-12-20,353020d,signoff run 1,-64.1,-835.5,-194.5,0,0,10272,78981,routed database; 25 checks passed; slack clocks and electrical failed
+s01_signoff,2026-12-20,267c674,signoff run 3,-14.7,-31.1,-27.3,0,0,10272,78981,Vt repair on a clean copy; slack clocks and electrical failed; IR drop and DRC in the record

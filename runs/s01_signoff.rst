@@ -7,7 +7,8 @@ Run s01_signoff: the whole sign-off runs
 
 ``signoff run signoff/dundeen_cbc.toml --record`` ran on eight cores in the
 modes func, mbist and shift at the SS, TT and FF corners, each time on the
-database and GDS that ``make final`` had just written. Every run took about
+database and GDS that ``make final`` had just written (run 3 on a copy of the
+final folder, given by ``-D final=build/flow_eco/final``). Every run took about
 25 minutes.
 
 =====  ====================================  ====================================
@@ -16,8 +17,8 @@ Run    Database                              Verdict
 1      routed (run r10_route)                FAIL, 25 passed, 3 failed
 2      routed, Vt repair written after       FAIL, 22 passed, 6 failed
        extraction
-3      routed, Vt repair on a clean copy,    see Section 4
-       routed ECO
+3      routed, Vt repair made on a clean     FAIL, 25 passed, 3 failed
+       copy of the routed database
 =====  ====================================  ====================================
 
 2 Run 1
@@ -70,3 +71,56 @@ Clock skew, sign-off        79.4 ps             reported
 Port skew                   43.5 ps             47 ps (5% of the period)
 Utilization                 57.8%               reported
 ==========================  ==================  =========================
+
+4 Run 3
+=======
+
+With the swaps made on a clean copy of the routed database, routing, DRC and LVS
+passed again, and the timing equalled run 2's. Slack, clocks and electrical
+failed, with the figures that stand in signoff/pending:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.014658 ns, _122605_/QN to u_tt_port.tt_req_addr[48]_reg/D; 4 of 20152 endpoints miss
+   fail hold/func/FF: -0.024764 ns, scan_in[0] to u_bank3.out_slot[1][9]_reg/SI; 5 of 20147 endpoints miss
+   fail hold/shift/SS: -0.027346 ns, rst_n to u_reset_sync.reset_stage1_q_reg/D; 1 of 29950 endpoints miss
+   fail slew/func/TT: 120.87 ps (at most 60), u_tracker.entry_granule[3]_reg/CLK; 27 of 9765 pins over
+   fail slew/func/SS: 61 pins over; worst _120068_/C2 0.3692 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _090808_/Y 23.55 fF (at most 23.04)
+
+The pending list was written while run 3 ran, so its verdict is FAIL and not
+OPEN. ``signoff run --only slack,clocks,electrical`` on the same database then
+checked that every miss stands under a row (Section 5).
+
+The project's own checks ran on the same final database and netlist:
+
+=====================================  ============================  ========
+Check                                  Result                        Target
+=====================================  ============================  ========
+``check_clock.py``, SS                 272.1 to 352.3 ps registers,  350, 80
+                                       270.9 to 362.2 ps all sinks,
+                                       skew 91.3 ps
+``check_clock.py``, FF                 167.8 to 238.0 ps, skew       350, 80
+                                       70.3 ps
+SLVT share                             3.4% of logic cells           28%
+``check_scan.py``                      eight chains of 1,217 or      pass
+                                       1,218 flops, pass
+``scan_shift.py`` on the final         every chain shifts its        pass
+netlist                                pattern, pass
+=====================================  ============================  ========
+
+Insertion and skew met their targets on the placement estimate (345.6 ps and
+53.6 ps, run r09_cts) and miss them after routing. The macros sit at both ends
+(u_bank0.u_dir.u_macro at 270.9 ps, u_bank3.u_dir.u_macro at 362.2 ps), since
+their buffers hang on level-4 nets whose routed wires differ most from the
+estimate, and the registers alone spread over 80.2 ps.
+
+A routed ECO (``make eco_route``) then added hold buffers for the ten scan-input
+endpoints and the reset synchronizer, moved five clock leaf drivers to their
+registers and upsized 27 cells on the slew and setup misses. Its incremental
+detailed routing went from 1,037 to 434 violations in three passes over the
+whole die, about ten minutes each, and was stopped there, so none of its fixes
+is in the final database.
+
+Not run: the chk0_ready and chk3_ready hold misses were not among the flow's
+own hold endpoints in that ECO, whose list came from func.sdc with scan_en free.

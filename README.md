@@ -11,34 +11,37 @@ so that a later clearing write always wins. The block is flat ASAP7, `dundeen_cb
 at 943 ps (1.06 GHz) at the slow corner, with eight fakeram macros, MBIST run from
 an IEEE 1149.1 port, full scan and clock gating.
 
-![Placed dundeen_cbc, run r08_ci](doc/figures/placed.png)
+![Final dundeen_cbc, run s01_signoff](doc/figures/final.png)
 
-The picture is the placed design of run r08_ci (commit 427ed10): request pins on
-the north edge, each bank's word macro at the south edge with its directory macro
-above it, checked-request and tag-table pins on the south edge, test pins on the
-east edge.
+The picture is the final database of run 3 in runs/s01_signoff.rst: request pins
+on the north edge, each bank's word macro at the south edge with its directory
+macro above it, clock buffers in orange, checked-request and tag-table pins on
+the south edge, test pins on the east edge. The static IR-drop maps of the same
+run are doc/figures/ir_vdd.png and doc/figures/ir_vss.png, and the placed design
+of run r08_ci is doc/figures/placed.png.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures. Bench
-figures come from `signoff run --only lock,design,bench` on commit 896976e and
-later, and flow figures from run r08_ci (commit 427ed10, a clean clone through
-`.ci/run`, then `make timing`). The design is not signed off: no whole `signoff
-run` has been made, and only SIGNOFF PASS counts as sign-off.
+The table compares the specification's targets with the latest figures. Bench,
+layout and timing figures come from run 3 of the whole `signoff run` in runs/s01_signoff.rst, and
+the clock and SLVT figures from `scripts/check_clock.py` on the same final
+database. The design is not signed off: the last whole run says
+SIGNOFF FAIL, and only SIGNOFF PASS counts as sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | bench test=workload |
-| Port to checked-request latency without stalls | at most 6 cycles | 5 | bench, every run |
-| Power-virus store rate | reported | 1.55 per cycle | bench test=workload |
+| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | s01_signoff, test=workload |
+| Port to checked-request latency without stalls | at most 6 cycles | 5 | s01_signoff, every bench run |
+| Power-virus store rate | reported | 1.55 per cycle | s01_signoff, test=workload |
 | Mutants caught, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (commit 59cffcf) | runs/f01_mutants.rst |
 | Coverage, lines and branches | 90% each | 98.9%, 95.1% | runs/f01_mutants.rst |
-| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,094 synthesized, 73,400 placed | r08_ci |
-| Placed setup WNS at SS, func and mbist | no worse than -47 ps | -2.5 ps, -2.5 ps (TNS -3.8 ps, 2 endpoints each) | r08_ci |
-| Utilization | 54% | 54.4% | r08_ci |
-| SLVT share | at most 28% of cells | 1.5% | r08_ci |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not measured, no clock tree yet | open |
-| Static IR drop | at most 3% at 1.25 times virus power | not measured, not routed | open |
+| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,086 synthesized, 78,981 placed (fillers and taps left out) | s01_signoff |
+| Setup and hold at every mode and corner | not negative | setup -14.7 ps at SS (4 endpoints), hold -24.8 ps at FF and -27.3 ps in shift at SS | s01_signoff |
+| Utilization | 54% at RTL freeze | 54.4% placed (r08_ci), 57.8% final | s01_signoff |
+| SLVT share | at most 28% of cells | 3.4% of logic cells | check_clock |
+| Clock insertion delay and skew, every sink | at most 350 ps and 80 ps | insertion 362.2 ps, skew 91.3 ps at SS (238.0 ps and 70.3 ps at FF) | check_clock |
+| Static IR drop, worst rail | 2.4% at the workload's power | 1.58% on VSS (11.03 mV), 1.48% on VDD (10.34 mV) | s01_signoff |
+| Power in the virus window | reported | 36.6 mW, 13.0 mW of it in the macros | s01_signoff |
 
 ## Status
 
@@ -50,29 +53,42 @@ Closed:
 - Python reference model with unit tests, and the lane check vectors it generates.
 - The RTL at full size, passing its ten-run bench with coverage and mutants in CI,
   and a four-state Icarus run in which no control output is unknown after reset.
-- Constraints for func, mbist and shift; the flow through placement with scan
-  stitching and setup repair; the placed trial meets the timing bar above.
+  The RTL is frozen as of commit 0eba1c4, its last change. The outline is core
+  207.41 x 122.04 um and die 209.57 x 124.20 um, and the bump feed points in
+  signoff/dundeen_cbc.toml belong to it.
+- The flow from RTL to GDS (`make final`): scan stitching, clock tree with the
+  macros on the register tree, routing on M2 to M7, Vt repair of the routed
+  database, fillers, and the GDS streamed by KLayout.
+- Sign-off passes the bench, coverage, mutants, gate-level runs on the
+  synthesized and the final netlist (MBIST over JTAG included), equivalence, the
+  RTL proof, structure, crossings, placement, macros, grid, power and IR drop
+  (runs/s01_signoff.rst). DRC, LVS and routing pass on the final GDS and database.
 - Scan chains (eight, stitched by location) pass the chain check and a shift
-  simulation through every chain on the placed netlist.
-- Sign-off's gate-level runs on the synthesized netlist: all ten bench runs,
-  MBIST over JTAG included, pass from three random starts and from all ones
-  (runs/g01_gatesim.rst).
+  simulation through every chain on the final database and netlist.
 
-Open:
-- Clock tree, hold repair with a built tree, routing, GDS and the first whole
-  sign-off run; clock insertion, skew, IR drop, DRC and LVS are not measured.
-- Gate-level runs on the final netlist, equivalence and crossings wait for the
-  routed database.
-- RTL freeze has not been declared, so the outline and the bump feed points in
-  signoff/dundeen_cbc.toml follow synthesis and must be made again after a change.
+Open (each stands in signoff/pending with its figure):
+- Setup misses by 14.7 ps at SS on 4 endpoints in the tag-table request address,
+  behind a recoded state bit whose fanout runs through four chained buffers.
+- Hold misses by up to 27.3 ps on the scan inputs into their chains' first flops,
+  chk0_ready and chk3_ready, and rst_n in shift mode. The routed ECO that adds
+  their buffers (`make eco_route`) did not converge within this session, so the
+  final database is the Vt repair's (FINAL_FROM = eco).
+- Clock slew of 120.9 ps at TT against 60 ps on two tracker leaf nets, 61 data
+  pins over the 320 ps slew limit at SS, and one pin 0.5 fF over its
+  capacitance limit.
+- Clock insertion (362.2 ps at SS) and skew (91.3 ps) miss their targets after
+  routing, though they met them on the placement estimate (345.6 ps, 53.6 ps).
+- The clock trunk follows the global router's choice of M4 and M5, not the
+  planned north run on M7 in the east strip and west run on M6, and no M6 straps
+  are cut for it.
 - The design is flat, so there is no timing across levels to run.
 
 ## Use
 
 The tools are the installed OpenROAD, Yosys with read_slang, Verilator, Icarus
 Verilog, KLayout, rumur (Debian package, for `make model` only), pytest, and the
-machine's `signoff` command, which is the project's sign-off and runs the bench,
-coverage, mutant and early checks.
+machine's `signoff` command, which is the project's sign-off. It runs the bench,
+coverage, mutant and early checks in CI, and the whole sign-off with `make signoff`.
 
 The test command is `make test`. CI runs `.ci/run`, which installs pytest where it
 is missing and runs `make test`; a clean clone takes about 15 minutes.
