@@ -124,3 +124,19 @@ is in the final database.
 
 Not run: the chk0_ready and chk3_ready hold misses were not among the flow's
 own hold endpoints in that ECO, whose list came from func.sdc with scan_en free.
+
+5 Pending rows
+==============
+
+``signoff run --only slack,clocks,electrical -D final=build/flow_eco/final``
+ran on the database of run 3 with signoff/pending in place. Each of the three
+checks came out OPEN, so every miss stands under a row:
+
+.. code-block:: text
+
+   OPEN  electrical   4 of 19 items passed, 234 s
+   OPEN  slack        57 of 66 items passed, 235 s
+   OPEN  clocks       21 of 24 items passed, 848 s
+   SIGNOFF PARTIAL dundeen_cbc (not signed off): 0 passed; open: slack, clocks, electrical
+
+A whole run with the list in place was not made in this session.

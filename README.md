@@ -26,7 +26,9 @@ The table compares the specification's targets with the latest figures. Bench,
 layout and timing figures come from run 3 of the whole `signoff run` in runs/s01_signoff.rst, and
 the clock and SLVT figures from `scripts/check_clock.py` on the same final
 database. The design is not signed off: the last whole run says
-SIGNOFF FAIL, and only SIGNOFF PASS counts as sign-off.
+SIGNOFF FAIL, since signoff/pending was written while it ran, and a run of the
+three failing checks on the same database afterwards found every miss under a
+pending row (OPEN). Only SIGNOFF PASS counts as sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
