@@ -32,23 +32,29 @@ report_worst_slack -min
 # callback.
 set block [ord::get_db_block]
 set margin $::env(ECO_SETUP_MARGIN)
-set faster {R L L SL}
 set swaps 0
 set swapped {}
+
+# One Vt faster for a logic cell, by its name; 1 if it was swapped
+proc speed_up {name} {
+  global block swapped
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isSequential]} { return 0 }
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} { return 0 }
+  set master [[ord::get_db] findMaster $stem[dict get {R L L SL} $vt]]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  lappend swapped [$inst getName] [$master getName]
+  return 1
+}
+
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   if {![llength $paths]} break
   set moved 0
   foreach path $paths {
     foreach point [get_property $path points] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
-      set master [[ord::get_db] findMaster $stem[dict get $faster $vt]]
-      if {$master eq "NULL"} continue
-      $inst swapMaster $master
-      lappend swapped [$inst getName] [$master getName]
-      incr moved
+      incr moved [speed_up [get_full_name [get_cells -of_objects [get_property $point pin]]]]
     }
   }
   incr swaps $moved
@@ -74,14 +80,7 @@ while {[gets $handle line] >= 0} {
 close $handle
 set moved 0
 foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem vt]} continue
-  set master [[ord::get_db] findMaster $stem[dict get $faster $vt]]
-  if {$master eq "NULL"} continue
-  $inst swapMaster $master
-  lappend swapped [$inst getName] [$master getName]
-  incr moved
+  incr moved [speed_up $name]
 }
 incr swaps $moved
 puts "ECO: [dict size $drivers] drivers of pins over their slew limit, $moved swapped"
