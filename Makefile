@@ -66,6 +66,7 @@ export SCAN_SKIP MBIST_SELECT_PIN PLACE_DENSITY SIGNAL_LAYERS CLOCK_LAYERS SETUP
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT
 export ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS ROUTE_ITERATIONS FINAL_FROM FILL_CELLS
 export ECO_SETUP_MARGIN ECO_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_CLOCK_SLEW_PS
+export ECO_BASE ECO_SPEF_DIR ECO_HOLD_DELAY_PS ECO_SLEW_BUFFER
 
 OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 NETLIST  := $(FLOW_OUT)/synth/$(FLOW_TOP).v
@@ -95,7 +96,7 @@ $(eval $(call stage_settings,cts,CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CT
 $(eval $(call stage_settings,grt,ROUTE_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_REPAIR_TNS HOLD_SLACK_MARGIN HOLD_BUFFER_PERCENT))
 $(eval $(call stage_settings,route,ROUTE_ITERATIONS))
 $(eval $(call stage_settings,eco,ECO_SETUP_MARGIN ECO_ROUNDS))
-$(eval $(call stage_settings,eco_route,ECO_HOLD_MARGIN ECO_HOLD_BUFFER ECO_CLOCK_SLEW_PS ROUTE_ITERATIONS))
+$(eval $(call stage_settings,eco_route,ECO_BASE ECO_SPEF_DIR ECO_HOLD_MARGIN ECO_HOLD_DELAY_PS ECO_HOLD_BUFFER ECO_SLEW_BUFFER ECO_CLOCK_SLEW_PS ECO_SETUP_MARGIN ROUTE_ITERATIONS))
 $(eval $(call stage_settings,final,FINAL_FROM FILL_CELLS GDS_ALLOW_EMPTY))
 
 .PHONY: synth floorplan scan pdn place timing cts grt route eco eco_route final gds pictures power-sources check-floorplan script clean-flow FORCE
@@ -159,8 +160,12 @@ $(call STAGE_DB,eco): flow/eco.tcl flow/eco_apply.tcl flow/load.tcl constraints/
 	$(call logged,$(@D)/eco_apply.log,$(OPENROAD) flow/eco_apply.tcl)
 
 $(call STAGE_DB,eco_route): flow/eco_route.tcl flow/eco_route_apply.tcl flow/load.tcl constraints/func.sdc \
-                            $(FLOW_OUT)/eco_route/settings $(call STAGE_DB,eco)
-	$(call logged,$(@D)/eco_route.log,$(OPENROAD) flow/eco_route.tcl)
+                            constraints/shift.sdc $(FLOW_OUT)/eco_route/settings constraints/mbist.sdc \
+                            $(ECO_BASE) $(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef
+	rm -f $(@D)/plan_*.txt
+	pids=; for mode in $(MODES); do \
+	  ( $(call logged,$(@D)/eco_route_$$mode.log,ECO_MODE=$$mode $(OPENROAD) flow/eco_route.tcl) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
 	$(call logged,$(@D)/eco_route_apply.log,$(OPENROAD) flow/eco_route_apply.tcl)
 
 $(call STAGE_DB,final): flow/final.tcl flow/load.tcl flow/summary.tcl flow/vt_share.tcl constraints/func.sdc \

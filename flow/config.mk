@@ -116,11 +116,22 @@ ROUTE_ITERATIONS   ?= 64
 ECO_SETUP_MARGIN   ?= 5
 # Rounds of Vt swaps on the routed database at most
 ECO_ROUNDS         ?= 6
-# Hold margin in ps at the fast corner and the buffer of the routed ECO, and
-# the slew at SS above which a clock leaf driver is moved to its registers
+# The routed ECO works on a final database and on sign-off's extraction of
+# it (one SPEF for each corner), and is run into a build folder of its own
+# with FINAL_FROM = eco_route.
+ECO_BASE           ?= build/flow/final/$(FLOW_TOP).odb
+ECO_SPEF_DIR       ?= build/signoff/dundeen_cbc/parasitics
+# Hold margin in ps over both corners and the modes func and shift, the delay
+# in ps counted for each hold buffer, and the buffer
 ECO_HOLD_MARGIN    ?= 10
+ECO_HOLD_DELAY_PS  ?= 10
 ECO_HOLD_BUFFER    ?= BUFx2_ASAP7_75t_R
-ECO_CLOCK_SLEW_PS  ?= 60
+# Buffer after a driver that has no larger drive, such as a flop, on a net over
+# its slew limit
+ECO_SLEW_BUFFER    ?= BUFx4f_ASAP7_75t_L
+# Clock slew in ps at SS above which a leaf driver moves to its registers.
+# Sign-off's limit is 60 ps at TT.
+ECO_CLOCK_SLEW_PS  ?= 70
 # Stage whose database is filled and written out as the final one: route,
 # eco or eco_route
 FINAL_FROM         ?= eco

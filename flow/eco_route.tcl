@@ -1,58 +1,81 @@
 # ============================================================================
-# eco_route.tcl    hold, slew and setup misses of the repaired design
+# eco_route.tcl    plan of the routed ECO from sign-off's extraction
 # ============================================================================
 
-read_db $::env(FLOW_OUT)/eco/$::env(FLOW_TOP).odb
+# The plan is made on a final database (ECO_BASE) with the parasitics that
+# sign-off extracted from it (ECO_SPEF_DIR, one SPEF for each corner), so that
+# the slack it works on is sign-off's own within a few ps. It writes
+# plan_MODE.txt for the mode ECO_MODE, one edit a line, which
+# eco_route_apply.tcl carries out:
+#   hold PIN COUNT        COUNT hold buffers in front of the endpoint PIN
+#   move INST X Y         a clock leaf driver to the middle of its registers
+#   size INST MASTER      a driver or path cell to the next drive
+#   buffer PIN MASTER     a buffer at a driver's output, ahead of all its loads
+#   split PIN MASTER      a second buffer for the far half of a driver's loads
+
+read_db $::env(ECO_BASE)
 source flow/load.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 
-# The scan inputs are timed with scan_en free, so that the shift paths into
-# the first flop of each chain get their hold buffers here too.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# One mode a session, since a second SDC read in the same session adds to the
+# first. The parasitics go in before the SDC, whose port budgets count from
+# the clock arrivals.
+set mode $::env(ECO_MODE)
+foreach corner {ss ff} {
+  set spef $::env(ECO_SPEF_DIR)/[string toupper $corner].spef
+  if {![file exists $spef]} { error "no extraction at $spef: run signoff on $::env(ECO_BASE) first" }
+  read_spef -corner $corner $spef
+}
+read_sdc constraints/$mode.sdc
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_OUT)/eco_route/before.spef
-foreach corner {ss ff} { read_spef -corner $corner $::env(FLOW_OUT)/eco_route/before.spef }
-puts "ECO: before"
-report_worst_slack -max
-report_worst_slack -min
-
-set plan [open $::env(FLOW_OUT)/eco_route/plan.txt w]
+set block [ord::get_db_block]
+set plan  [open $::env(FLOW_OUT)/eco_route/plan_$mode.txt w]
+set margin $::env(ECO_HOLD_MARGIN)
+set delay  $::env(ECO_HOLD_DELAY_PS)
+set needs  {}
 
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
 
-# Each endpoint under the margin at the fast corner gets a chain of buffers in
-# front of its pin, one for each 10 ps short. The reset synchronizer's first
-# stage is added by name, since in shift mode test_mode makes rst_n a clocked
-# input that func.sdc leaves without a hold check.
-set margin $::env(ECO_HOLD_MARGIN)
-set needs {}
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
-  set pin [get_property $path endpoint]
-  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-  dict set needs [get_full_name $pin] [expr {min(4, int(ceil(($margin - [get_property $path slack]) / 10.0)))}]
+# Both corners. Every endpoint under the margin gets one buffer for each
+# ECO_HOLD_DELAY_PS that it is short; the apply step takes the larger count
+# where the modes differ.
+foreach corner {ff ss} {
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set slack [get_property $path slack]
+    set pin [get_property $path endpoint]
+    puts [format "ECO: %s %s hold %.1f ps at %s" $mode $corner $slack [get_full_name $pin]]
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    set count [expr {int(ceil(($margin - $slack) / double($delay)))}]
+    set name [get_full_name $pin]
+    if {![dict exists $needs $name] || [dict get $needs $name] < $count} {
+      dict set needs $name $count
+    }
+  }
 }
-dict set needs u_reset_sync.reset_stage1_q_reg/D 3
 dict for {name count} $needs {
   puts $plan [list hold $name $count]
-  puts "ECO: $name gets $count hold buffers"
 }
+puts "ECO: [dict size $needs] endpoints get hold buffers in $mode"
+
+# The rest is planned in func alone.
+if {$mode ne "func"} {
+  close $plan
+  exit 0
+}
+unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 
 # ----------------------------------------------------------------------------
 # Clock leaf drivers
 # ----------------------------------------------------------------------------
 
 # A leaf driver that the tree builder left far from its registers gives them a
-# slow edge on the resistive lower layers. It is moved to the middle of its
-# registers.
+# slow edge. It moves to the median of its registers.
 set leaves {}
 foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] >= $::env(ECO_CLOCK_SLEW_PS)} {
+  if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
     dict set leaves [get_full_name [get_nets -of_objects $pin]] 1
   }
 }
@@ -62,7 +85,7 @@ foreach name [dict keys $leaves] {
   set ys {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] ok px py
+    lassign [[$iterm getInst] getLocation] px py
     lappend xs $px
     lappend ys $py
   }
@@ -72,6 +95,7 @@ foreach name [dict keys $leaves] {
   puts $plan [list move [$driver getName] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
   puts "ECO: clock driver [$driver getName] moves to its [llength $xs] registers"
 }
+
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
@@ -93,32 +117,57 @@ proc bigger {master} {
   return $best
 }
 
-# Drivers of pins over their slew or capacitance limit, and the logic cells on
-# the paths that still miss setup, each take the next drive.
-set sizes {}
+# The driver of each net with a pin over its slew or capacitance limit at
+# either corner takes the next drive. A flop or a logic cell without one gets
+# a buffer at its output, and a buffer of the largest drive hands the half of
+# its loads furthest from it to a second buffer of its own kind.
+set sizes   {}
+set buffers {}
+set splits  {}
 set report $::env(FLOW_OUT)/eco_route/electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set handle [open $report]
 while {[gets $handle line] >= 0} {
   if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
-    dict set sizes [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    set larger [bigger $master]
+    if {$larger ne "" && ![[$inst getMaster] isSequential]} {
+      dict set sizes [$inst getName] $larger
+    } elseif {[string match BUF* $master]} {
+      dict set splits [get_full_name $driver] $master
+    } else {
+      dict set buffers [get_full_name $driver] $::env(ECO_SLEW_BUFFER)
+    }
   }
 }
 close $handle
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+
+# Each buffer and logic cell on a path that misses setup takes the next drive.
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+  puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   foreach point [get_property $path points] {
-    dict set sizes [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]] 1
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    set larger [bigger [[$inst getMaster] getName]]
+    if {$larger ne ""} { dict set sizes [$inst getName] $larger }
   }
 }
-foreach inst [dict keys $sizes] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} continue
-  set larger [bigger [$master getName]]
-  if {$larger eq ""} continue
-  puts $plan [list size [$inst getName] $larger]
-  puts "ECO: [$inst getName] from [$master getName] to $larger"
+dict for {name master} $sizes {
+  puts $plan [list size $name $master]
+  puts "ECO: $name to $master"
+}
+dict for {name master} $buffers {
+  puts $plan [list buffer $name $master]
+  puts "ECO: $master after $name"
+}
+dict for {name master} $splits {
+  puts $plan [list split $name $master]
+  puts "ECO: $master takes half the loads of $name"
 }
 
 close $plan

@@ -1,8 +1,8 @@
 # ============================================================================
-# eco_route_apply.tcl    hold buffers, sizes and clock moves, routed again
+# eco_route_apply.tcl    hold buffers, sizes, splits and clock moves, routed again
 # ============================================================================
 
-read_db $::env(FLOW_OUT)/eco/$::env(FLOW_TOP).odb
+read_db $::env(ECO_BASE)
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -11,15 +11,33 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set touched {}
+# The fillers come out and go back in the final stage.
+remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Edits of the plan
 # ----------------------------------------------------------------------------
 
+# The plans of the modes, with the largest hold count for each endpoint
+set edits {}
+set holds {}
+foreach file [lsort [glob $::env(FLOW_OUT)/eco_route/plan_*.txt]] {
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "hold"} {
+      lassign $line kind name count
+      if {![dict exists $holds $name] || [dict get $holds $name] < $count} { dict set holds $name $count }
+    } else {
+      lappend edits $line
+    }
+  }
+  close $handle
+}
+dict for {name count} $holds { lappend edits [list hold $name $count] }
+
 set index 0
-set handle [open $::env(FLOW_OUT)/eco_route/plan.txt]
-while {[gets $handle line] >= 0} {
+foreach line $edits {
   switch [lindex $line 0] {
     hold {
       lassign $line kind name count
@@ -38,6 +56,34 @@ while {[gets $handle line] >= 0} {
       $inst swapMaster [[ord::get_db] findMaster $master]
       lappend touched $name
     }
+    buffer {
+      lassign $line kind name master
+      set driver [get_pins $name]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects $driver] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      incr index
+    }
+    split {
+      lassign $line kind name master
+      set driver [get_pins $name]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+        lappend loads [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly $load]
+      }
+      set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+      set xs [lsort -integer [lmap load $far { lindex $load 1 }]]
+      set ys [lsort -integer [lmap load $far { lindex $load 2 }]]
+      set x [lindex $xs [expr {[llength $xs] / 2}]]
+      set y [lindex $ys [expr {[llength $ys] / 2}]]
+      insert_buffer -buffer_cell $master -load_pins [lmap load $far { lindex $load 3 }] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+      incr index
+    }
     move {
       lassign $line kind name x y
       set inst [$block findInst $name]
@@ -46,11 +92,12 @@ while {[gets $handle line] >= 0} {
     }
   }
 }
-close $handle
 
 # insert_buffer appends a number of its own to each name.
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]]} { lappend touched [$inst getName] }
+  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]} {
+    lappend touched [$inst getName]
+  }
 }
 
 # ----------------------------------------------------------------------------

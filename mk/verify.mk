@@ -6,7 +6,8 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
-        check-clock check-scan-final scan-shift-final ir-picture signoff test results
+        check-clock check-scan-final scan-shift-final ir-picture signoff signoff-base eco-final eco-signoff \
+        test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -103,11 +104,42 @@ ir-picture:
 test:
 	scripts/run_tests.sh
 
-# The whole sign-off run on the final database and GDS
+# The whole sign-off run on the final database and GDS of FLOW_OUT
+SIGNOFF_NAME ?= $(FLOW_TOP)
+
 signoff: views $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FLOW_OUT)/final --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# The routed ECO is planned on the final database of FLOW_OUT with the
+# parasitics of its whole sign-off run, which may fail: the ECO is there to
+# mend what that run finds. It is built in ECO_OUT, whose final database and
+# GDS then get a sign-off run of their own (build/signoff/eco).
+ECO_OUT  ?= build/eco
+ECO_MAKE  = $(MAKE) FLOW_OUT=$(ECO_OUT) FINAL_FROM=eco_route SIGNOFF_NAME=eco \
+              ECO_BASE=$(call STAGE_DB,final) ECO_SPEF_DIR=$(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
+
+signoff-base:
+	$(MAKE) signoff || test -s $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics/SS.spef
+
+eco-final:
+	@mkdir -p $(ECO_OUT)
+	ln -sfn $(abspath $(FLOW_OUT)/scan) $(ECO_OUT)/scan
+	$(ECO_MAKE) final $(ECO_OUT)/final/$(FLOW_TOP).gds
+
+eco-signoff: eco-final
+	$(ECO_MAKE) signoff
 
 # Every result that the README and runs/ quote, from committed files: the CI
-# sequence, the flow to GDS with its own checks, the whole sign-off run and its
-# pictures, and the Murphi models.
-results: test timing final check-clock check-scan-final scan-shift-final signoff pictures ir-picture model
+# sequence, the flow to GDS, the whole sign-off run of its final database, the
+# routed ECO with its own checks and whole sign-off run, the pictures, and the
+# Murphi models. The sign-off verdict that counts is that of the ECO.
+results: test timing final signoff-base
+	$(MAKE) eco-signoff
+	$(ECO_MAKE) check-clock check-scan-final scan-shift-final $(ECO_OUT)/final/$(FLOW_TOP).png
+	$(MAKE) pictures
+	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco
+	$(MAKE) model

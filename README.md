@@ -104,15 +104,18 @@ is missing and runs `make test`; a clean clone takes about 15 minutes.
 | `make cts` | Clock tree, macro clock buffers, setup and hold repair with the tree built |
 | `make grt` | Global routing and repair on its parasitics |
 | `make route` | Detailed routing |
-| `make eco` | Setup and hold repair on the routed database against its extraction, then incremental routing |
+| `make eco` | Vt swaps along the failing paths of the routed database, against its own extraction; no wire changes |
 | `make final` | Fillers, final database, netlist, DEF and SPEF, and the GDS streamed by KLayout |
+| `make signoff-base` | The whole `signoff run` on the final database, kept for its extraction even where it fails |
+| `make eco-final` | The routed ECO in build/eco: hold buffers, clock leaf moves, sizes and slew buffers planned on sign-off's extraction, incremental routing, fill and GDS |
+| `make eco-signoff` | The whole `signoff run` on the ECO's final database and GDS (build/signoff/eco) |
 | `make check-clock` | Clock insertion delay and skew over every sink, macros included, and the SLVT share |
 | `make check-scan-final`, `make scan-shift-final` | Chain check and scan shift simulation on the final database and netlist |
 | `make signoff` | The whole `signoff run` on the final database and GDS |
 | `make pictures`, `make ir-picture` | Layout pictures of the placed and final designs, and the IR-drop maps of the whole run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make power-sources` | Bump feed points from the power grid |
-| `make results` | Every quoted result from committed files: `make test`, the flow to GDS with its own checks, the whole sign-off run, the pictures and `make model` |
+| `make results` | Every quoted result from committed files: `make test`, the flow to GDS, the sign-off run of its final database, the routed ECO with its own checks and sign-off run, the pictures and `make model` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
