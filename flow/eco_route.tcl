@@ -9,9 +9,10 @@
 # eco_route_apply.tcl carries out:
 #   hold PIN COUNT        COUNT hold buffers in front of the endpoint PIN
 #   move INST X Y         a clock leaf driver to the middle of its registers
-#   size INST MASTER      a driver or path cell to the next drive
+#   size INST MASTER      a driver or path cell to a faster Vt or the next drive
 #   buffer PIN MASTER     a buffer at a driver's output, ahead of all its loads
 #   split PIN MASTER      a second buffer for the far half of a driver's loads
+#   rewire PIN NET        a load after buffers in series onto the first one's net
 
 read_db $::env(ECO_BASE)
 source flow/load.tcl
@@ -117,6 +118,12 @@ proc bigger {master} {
   return $best
 }
 
+# The same cell one Vt faster (RVT to LVT, LVT to SLVT), or nothing
+proc faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
+  return $stem[dict get {R L L SL} $vt]
+}
+
 # The driver of each net with a pin over its slew or capacitance limit at
 # either corner takes the next drive. A flop or a logic cell without one gets
 # a buffer at its output, and a buffer of the largest drive hands the half of
@@ -144,18 +151,47 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Each buffer and logic cell on a path that misses setup takes the next drive.
+# On a path that misses setup, the load after two or more buffers in series
+# moves to the first buffer's net, which carries the same signal, and each
+# buffer and logic cell left on the path takes a faster Vt of the same
+# footprint, or the next drive once it is SLVT.
+set rewires {}
 foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
                 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
   puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  set skipped {}
+  set run {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      set run {}
+      continue
+    }
+    set buffer [string match BUF* [get_property $cell ref_name]]
+    if {[get_property $pin direction] eq "output"} {
+      if {$buffer} { lappend run $pin } else { set run {} }
+    } elseif {[llength $run] && !$buffer} {
+      if {[llength $run] >= 2} {
+        dict set rewires [get_full_name $pin] [get_full_name [get_nets -of_objects [lindex $run 0]]]
+        foreach passed [lrange $run 1 end] { lappend skipped [get_full_name [get_cells -of_objects $passed]] }
+      }
+      set run {}
+    }
+  }
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
-    set larger [bigger [[$inst getMaster] getName]]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [$inst getName] in $skipped} continue
+    if {[dict exists $sizes [$inst getName]]} continue
+    set larger [faster [[$inst getMaster] getName]]
+    if {$larger eq ""} { set larger [bigger [[$inst getMaster] getName]] }
     if {$larger ne ""} { dict set sizes [$inst getName] $larger }
   }
+}
+dict for {pin net} $rewires {
+  puts $plan [list rewire $pin $net]
+  puts "ECO: $pin moves to $net"
 }
 dict for {name master} $sizes {
   puts $plan [list size $name $master]

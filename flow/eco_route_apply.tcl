@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route_apply.tcl    hold buffers, sizes, splits and clock moves, routed again
+# eco_route_apply.tcl    the edits of the ECO's plan, routed again
 # ============================================================================
 
 read_db $::env(ECO_BASE)
@@ -53,8 +53,10 @@ foreach line $edits {
     size {
       lassign $line kind name master
       set inst [$block findInst $name]
+      set width [[$inst getMaster] getWidth]
       $inst swapMaster [[ord::get_db] findMaster $master]
-      lappend touched $name
+      # A Vt twin has the same footprint and pins, and keeps its wires.
+      if {[[$inst getMaster] getWidth] != $width} { lappend touched $name }
     }
     buffer {
       lassign $line kind name master
@@ -83,6 +85,16 @@ foreach line $edits {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_slew_$index -net_name eco_slew_net_$index
       incr index
+    }
+    rewire {
+      lassign $line kind name net_name
+      set iterm [$block findITerm $name]
+      set net [$block findNet $net_name]
+      foreach wired [list [$iterm getNet] $net] {
+        if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
+      }
+      $iterm disconnect
+      $iterm connect $net
     }
     move {
       lassign $line kind name x y

@@ -4,10 +4,12 @@
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
         check-clock check-scan-final scan-shift-final ir-picture signoff signoff-base eco-final eco-signoff \
-        test results
+        eco2-final eco2-signoff test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -108,38 +110,54 @@ test:
 SIGNOFF_NAME ?= $(FLOW_TOP)
 
 signoff: views $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FLOW_OUT)/final --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FLOW_OUT)/final --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Routed ECO
 # ----------------------------------------------------------------------------
 
-# The routed ECO is planned on the final database of FLOW_OUT with the
-# parasitics of its whole sign-off run, which may fail: the ECO is there to
-# mend what that run finds. It is built in ECO_OUT, whose final database and
-# GDS then get a sign-off run of their own (build/signoff/eco).
-ECO_OUT  ?= build/eco
-ECO_MAKE  = $(MAKE) FLOW_OUT=$(ECO_OUT) FINAL_FROM=eco_route SIGNOFF_NAME=eco \
-              ECO_BASE=$(call STAGE_DB,final) ECO_SPEF_DIR=$(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
+# A routed ECO round is planned on a final database with the parasitics of
+# its whole sign-off run, which may fail: the round is there to mend what that
+# run finds. Round 1 starts from the flow's final database and is built in
+# build/eco; round 2 starts from round 1's and is built in build/eco2. Each
+# round's final database and GDS get a sign-off run of their own
+# (build/signoff/eco, build/signoff/eco2).
+# eco_make(OUT, BASE_OUT, BASE_SIGNOFF, SIGNOFF_NAME)
+eco_make = $(MAKE) FLOW_OUT=$(1) FINAL_FROM=eco_route SIGNOFF_NAME=$(4) \
+             ECO_BASE=$(2)/final/$(FLOW_TOP).odb ECO_SPEF_DIR=$(SIGNOFF_OUT)/$(3)/parasitics
+ECO1 = $(call eco_make,build/eco,$(FLOW_OUT),$(FLOW_TOP),eco)
+# Round 1's clock slew bar of 70 ps at SS missed one leaf net at 61 ps at TT:
+# there, slews at SS were only 7% above those at TT, so round 2 moves every
+# leaf driver with a register over 62 ps at SS.
+ECO2 = $(call eco_make,build/eco2,build/eco,eco,eco2) ECO_CLOCK_SLEW_PS=62
 
 signoff-base:
 	$(MAKE) signoff || test -s $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics/SS.spef
 
 eco-final:
-	@mkdir -p $(ECO_OUT)
-	ln -sfn $(abspath $(FLOW_OUT)/scan) $(ECO_OUT)/scan
-	$(ECO_MAKE) final $(ECO_OUT)/final/$(FLOW_TOP).gds
+	@mkdir -p build/eco
+	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco/scan
+	$(ECO1) final build/eco/final/$(FLOW_TOP).gds
 
 eco-signoff: eco-final
-	$(ECO_MAKE) signoff
+	$(ECO1) signoff || test -s $(SIGNOFF_OUT)/eco/parasitics/SS.spef
+
+eco2-final:
+	@mkdir -p build/eco2
+	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco2/scan
+	$(ECO2) final build/eco2/final/$(FLOW_TOP).gds
+
+eco2-signoff: eco2-final
+	$(ECO2) signoff
 
 # Every result that the README and runs/ quote, from committed files: the CI
 # sequence, the flow to GDS, the whole sign-off run of its final database, the
 # routed ECO with its own checks and whole sign-off run, the pictures, and the
-# Murphi models. The sign-off verdict that counts is that of the ECO.
+# Murphi models. The sign-off verdict that counts is that of the last round.
 results: test timing final signoff-base
 	$(MAKE) eco-signoff
-	$(ECO_MAKE) check-clock check-scan-final scan-shift-final $(ECO_OUT)/final/$(FLOW_TOP).png
+	$(MAKE) eco2-signoff
+	$(ECO2) check-clock check-scan-final scan-shift-final build/eco2/final/$(FLOW_TOP).png
 	$(MAKE) pictures
-	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco
+	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco2
 	$(MAKE) model

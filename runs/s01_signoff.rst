@@ -19,7 +19,14 @@ Run    Database                              Verdict
        extraction
 3      routed, Vt repair made on a clean     FAIL, 25 passed, 3 failed
        copy of the routed database
+4      round 1 of the routed ECO (run        FAIL, 26 passed, electrical
+       r11_eco_route), build/eco             failed on two stale pending rows,
+                                             slack and clocks OPEN
 =====  ====================================  ====================================
+
+Runs 4 and later ran as ``make eco-signoff`` and ``make eco2-signoff``, each on
+its round's final folder (``-D final=build/eco/final`` and so on) and into a
+folder of its own under build/signoff.
 
 2 Run 1
 =======
@@ -140,3 +147,26 @@ checks came out OPEN, so every miss stands under a row:
    SIGNOFF PARTIAL dundeen_cbc (not signed off): 0 passed; open: slack, clocks, electrical
 
 A whole run with the list in place was not made in this session.
+
+6 Run 4
+=======
+
+Run 4 judged round 1 of the routed ECO (run r11_eco_route) with the pending
+list of run 3 in place. Routing, DRC and LVS passed on the new GDS, and so did
+every check that passed in run 3. No pin was over its slew or capacitance limit
+any more, so electrical failed only on its two rows, under which nothing
+failed. Slack and clocks were OPEN:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.024715 ns, _122605_/QN to u_tt_port.tt_req_addr[48]_reg/D; 5 of 20152 endpoints miss, by 0.06399 ns in all
+   fail hold/func/FF: -0.015116 ns, u_tracker.entry_granule[23]_reg/QN to u_bank3.alloc_id[7]_reg/SI; 6 of 20147 endpoints miss, by 0.06912 ns in all
+   fail slew/func/TT: 61.24 ps (at most 60), u_bank1.walk_row[22]_reg/CLK; 4 of 9765 pins over
+   fail pending/slew/*: nothing fails under the pending row dundeen_cbc:electrical:slew/*: remove the row
+   fail pending/capacitance/*: nothing fails under the pending row dundeen_cbc:electrical:capacitance/*: remove the row
+   SIGNOFF FAIL dundeen_cbc (not signed off): 26 passed; failed: electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: IR drop 1.58% (11.03 mV), power 36.61 mW, clock skew 77.7 ps and
+mean arrival 301.2 ps at SS, port skew 42.3 ps, utilization 57.8%, 79,022
+placed cells, 574.5 mm of wire.
+

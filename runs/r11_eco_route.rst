@@ -1,0 +1,97 @@
+====================================================
+Run r11_eco_route: the routed ECO in two rounds
+====================================================
+
+1 Run
+=====
+
+Each round plans its edits on a final database with the SPEF of that
+database's whole sign-off run, in func, mbist and shift at SS and FF
+(``flow/eco_route.tcl``, one mode a session), then makes them on the same
+database with its fillers removed, legalizes only the touched cells, routes
+again on eight threads and refills (``flow/eco_route_apply.tcl``,
+``flow/final.tcl``). Round 1 ran as ``make eco-final`` with the flow of commit
+245099d on the final database of run 3 in runs/s01_signoff.rst and the SPEF of
+that run; round 2 ran as ``make eco2-final`` on round 1's final database and
+the SPEF of its sign-off run. Each round's final database and GDS then had a
+whole ``signoff run`` of its own (runs 4 and 5 in runs/s01_signoff.rst).
+
+The base of round 1 was built in a copy of the flow folder
+(``build/flow_eco/final``, run 3's database); its files were copied unchanged
+into ``build/flow/final``, where ``make results`` builds them, so that the
+round's recorded base is the flow's final database.
+
+2 Round 1
+=========
+
+The plan read the same slack as sign-off: hold -24.5 ps at FF against sign-off's
+-24.8 ps, -27.0 ps in shift at SS against -27.3 ps, and setup -14.7 ps at SS. It
+held 92 edits:
+
+==================================  =====  ==============================================
+Edit                                Count  Reason
+==================================  =====  ==============================================
+Hold buffers (BUFx2, RVT)           30     17 endpoints under 10 ps at FF or SS in func,
+                                           mbist or shift: the scan inputs' first flops,
+                                           out_count behind chk0_ready and chk3_ready, and
+                                           the reset synchronizer's first stage in shift
+Clock leaf driver moved             2      tracker leaf nets over 70 ps at SS
+Next drive                          26     slew drivers and the cells of the 4 setup paths
+Buffer after a flop or a cell       10     9 flops driving long nets, and _090808_ over
+without a larger drive                     its capacitance limit
+Split of a largest buffer           1      the BUFx24 of a scan-enable net (323 ps at FF)
+==================================  =====  ==============================================
+
+The 69 touched cells moved at most 7.7 um in legalization, and 91 nets lost
+their wires. Detailed routing then ran over the whole die, not just the touched
+nets, and took six passes and 52 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1187.
+   [INFO DRT-0199]   Number of violations = 451.
+   [INFO DRT-0199]   Number of violations = 437.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The reason is in the routed database itself. ``drt::check_drc`` on a 40 by 40 um
+window of the routed database of run r10_route, read back from disk, found 62
+markers (38 LEF58 end-of-line keep-out, 11 metal spacing, 7 corner spacing, 5
+end-of-line spacing, 1 minimum width), and the same 62 on the Vt-repaired
+database, although the router's own last pass had reported none and the deck
+passes the GDS. Each ECO's routing therefore starts by repairing about a
+thousand such markers across the die; in run s01_signoff the same happened to
+the stopped ECO of that session (1,037 to 434 in three passes).
+
+A first start of this round was stopped by the machine's memory limit: a
+``check_drc`` of the whole die, run beside the router, grew to 49 GB. The
+window above is what was read instead.
+
+Round 1's sign-off run (run 4) passed routing, DRC, LVS and every other check
+that run 3 passed, and the electrical misses were gone; electrical failed only
+on its two pending rows, under which nothing failed any more. Slack and clocks
+came out OPEN:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.024715 ns, _122605_/QN to u_tt_port.tt_req_addr[48]_reg/D; 5 of 20152 endpoints miss
+   fail hold/func/FF: -0.015116 ns, u_tracker.entry_granule[23]_reg/QN to u_bank3.alloc_id[7]_reg/SI; 6 of 20147 endpoints miss
+   fail slew/func/TT: 61.24 ps (at most 60), u_bank1.walk_row[22]_reg/CLK; 4 of 9765 pins over
+
+Every hold endpoint of the plan passed. The new hold misses start at tracker
+registers of the two moved leaf nets, whose clock now arrives earlier, and end
+at the next flop of their scan chain. The setup path got 10 ps worse: the
+larger buffers of the chained fanout gained nothing once their nets were routed
+again. The clock slew miss is a leaf net under the plan's 70 ps bar at SS,
+since on it the slew at SS was only 7% above that at TT (65.4 ps against 61.2).
+
+3 Round 2
+=========
+
+The planner gained two edits. A load after two or more buffers in series on a
+failing setup path moves to the first buffer's net, which carries the same
+signal (``rewire``), and a cell on such a path first takes a faster Vt of the
+same footprint, which keeps its wires, before a larger drive. The clock slew
+bar became 62 ps at SS for this round (``ECO_CLOCK_SLEW_PS`` in
+mk/verify.mk).
