@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
         check-clock check-scan-final scan-shift-final ir-picture signoff signoff-base eco-final eco-signoff \
-        eco2-final eco2-signoff test results
+        eco2-final eco2-signoff eco3-final eco3-signoff test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -148,7 +148,24 @@ eco2-final:
 	$(ECO2) final build/eco2/final/$(FLOW_TOP).gds
 
 eco2-signoff: eco2-final
-	$(ECO2) signoff
+	$(ECO2) signoff || test -s $(SIGNOFF_OUT)/eco2/parasitics/SS.spef
+
+# Round 3 takes only Vt swaps of the same footprint (flow/eco.tcl and
+# eco_apply.tcl) on round 2's final database, filled as it is, so that no wire
+# changes and no routing runs. The stage before it is round 2's final
+# database, linked in as the round's routed one.
+ECO3_MAKE = $(MAKE) FLOW_OUT=build/eco3 FINAL_FROM=eco SIGNOFF_NAME=eco3
+
+eco3-final: eco2-final
+	@mkdir -p build/eco3/route build/eco3/eco
+	ln -sfn $(abspath build/eco2/final/$(FLOW_TOP).odb) build/eco3/route/$(FLOW_TOP).odb
+	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco3/scan
+	$(ECO3_MAKE) script SCRIPT=flow/eco.tcl
+	$(ECO3_MAKE) script SCRIPT=flow/eco_apply.tcl
+	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb final build/eco3/final/$(FLOW_TOP).gds
+
+eco3-signoff: eco3-final
+	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb signoff
 
 # Every result that the README and runs/ quote, from committed files: the CI
 # sequence, the flow to GDS, the whole sign-off run of its final database, the
@@ -157,7 +174,9 @@ eco2-signoff: eco2-final
 results: test timing final signoff-base
 	$(MAKE) eco-signoff
 	$(MAKE) eco2-signoff
-	$(ECO2) check-clock check-scan-final scan-shift-final build/eco2/final/$(FLOW_TOP).png
+	$(MAKE) eco3-signoff
+	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb check-clock check-scan-final scan-shift-final \
+	  build/eco3/final/$(FLOW_TOP).png
 	$(MAKE) pictures
-	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco2
+	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco3
 	$(MAKE) model

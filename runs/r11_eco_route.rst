@@ -95,3 +95,76 @@ signal (``rewire``), and a cell on such a path first takes a faster Vt of the
 same footprint, which keeps its wires, before a larger drive. The clock slew
 bar became 62 ps at SS for this round (``ECO_CLOCK_SLEW_PS`` in
 mk/verify.mk).
+
+Round 2 ran as ``make eco2-final`` with the flow of commit 8cf05c8. Its plan
+held 20 hold buffers on 9 endpoints (the six new misses and three under the
+margin), 11 rewires, 45 Vt swaps and 28 larger drives on the setup paths, and
+one clock leaf move (clknet_leaf_9_clk_regs). The 90 touched cells moved at
+most 1.9 um, 150 nets lost their wires, and detailed routing took seven passes
+and 44 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1575.
+   [INFO DRT-0199]   Number of violations = 339.
+   [INFO DRT-0199]   Number of violations = 298.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its sign-off run (run 5) found no hold miss in any mode or corner and no pin
+over its slew or capacitance limit. Setup still missed at SS, by 18.4 ps in
+the flow's extraction. The rewires took the load of _122605_'s chain off its
+last buffer, and the worst path now starts at the neighbouring state bit
+_122607_, whose own fanout runs through four buffers in series (_081700_ to
+_081703_) into an OA21x2 of RVT with a 210 ps slew. That path had not failed
+before, so the round's plan held no rewire for it.
+
+4 Round 3
+=========
+
+With no time left for another routed round in this session, round 3 took only
+Vt swaps of the same footprint on round 2's final database, as fillers and
+wires stood: ``flow/eco.tcl`` and ``flow/eco_apply.tcl`` with round 2's final
+database linked in as the routed one (``make eco3-final``). Six rounds of swaps
+along the paths under 5 ps made 86 swaps and took setup from -18.4 to -11.4 ps
+in the flow's extraction (TNS -52.1 to -30.8 ps); hold stayed at +1.1 ps. The
+remaining paths are SLVT throughout.
+
+.. code-block:: text
+
+   ECO: round 1, 12 paths under 5 ps, 69 cells swapped, worst -16.6 ps
+   ECO: round 2, 4 paths under 5 ps, 8 cells swapped, worst -14.4 ps
+   ECO: round 3, 3 paths under 5 ps, 2 cells swapped, worst -14.3 ps
+   ECO: round 4, 3 paths under 5 ps, 4 cells swapped, worst -13.9 ps
+   ECO: round 5, 3 paths under 5 ps, 3 cells swapped, worst -11.4 ps
+   ECO: round 6, 3 paths under 5 ps, 0 cells swapped, worst -11.4 ps
+
+Run 6 of runs/s01_signoff.rst judged round 3: setup -11.4 ps at SS on 3
+endpoints, the worst from u_bank3.flush_state[1]_reg into
+u_tt_port.tt_req_addr[48]_reg, hold +2.9 ps, clock slew 58.5 ps at TT, and
+every other check as in round 1. The flow's extraction and sign-off's agreed
+to within 0.1 ps on the worst setup slack in all three rounds.
+
+5 Clock targets
+===============
+
+``scripts/check_clock.py`` on each round's final database, with the flow's
+extraction and without derates:
+
+======  ==================  ==================  =========  ========
+Round   Registers at SS     Every sink at SS    Skew, SS   Skew, FF
+======  ==================  ==================  =========  ========
+1       273.4 to 351.7 ps   271.9 to 361.7 ps   89.8 ps    69.0 ps
+3       273.3 to 351.7 ps   271.9 to 361.7 ps   89.7 ps    68.9 ps
+======  ==================  ==================  =========  ========
+
+The ECO moved three leaf drivers and no macro tap, so insertion (361.7 ps at
+u_bank3.u_dir.u_macro) and skew stay over their targets of 350 and 80 ps. The
+eight macro buffers take 46 to 59 ps each from tap to macro pin, and their
+taps, chosen on the placement estimate at the tree stage, now put the macros
+at both ends of the spread (u_bank0.u_dir.u_macro 271.9 ps). A plan that moved
+each macro to the tap nearest the registers' mean arrival was tried on the
+database of run 3 of runs/s01_signoff.rst and dropped: with 1 ps a micron for
+the wire, as at the tree stage, no other tap beat the current ones.

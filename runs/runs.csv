@@ -19,3 +19,9 @@ r10_route,2026-12-20,353020d,route,-64.1,-835.5,-0.04,0,0,14630,82584,detailed r
 r10_route,2026-12-20,267c674,eco,-14.7,-31.1,-0.04,0,0,14630,82584,758 cells swapped to a faster Vt along the failing paths; no wire changed
 s01_signoff,2026-12-20,353020d,signoff run 1,-64.1,-835.5,-194.5,0,0,10272,78981,routed database; 25 checks passed; slack clocks and electrical failed
 s01_signoff,2026-12-20,267c674,signoff run 3,-14.7,-31.1,-27.3,0,0,10272,78981,Vt repair on a clean copy; slack clocks and electrical failed; IR drop and DRC in the record
+r11_eco_route,2026-12-20,245099d,eco_route round 1,-24.7,-64.0,-14.1,0,0,14635,79022,92 edits planned on sign-off's SPEF of s01 run 3; routed in six passes; slew and capacitance misses gone; timing from the flow's OpenRCX extraction
+r11_eco_route,2026-12-20,8cf05c8,eco_route round 2,-18.4,-52.1,1.1,0,0,14637,79042,rewires past buffer chains and Vt-first sizes; hold and clock slew met in sign-off run 5
+r11_eco_route,2026-12-20,8cf05c8,eco round 3,-11.4,-30.8,1.1,0,0,14637,79042,86 Vt swaps of the same footprint on round 2's final database; sign-off run 6
+s01_signoff,2026-12-20,245099d,signoff run 4,-24.7,-64.0,-15.1,0,0,10276,79022,round 1 of the routed ECO; electrical failed on two stale pending rows; slack and clocks open
+s01_signoff,2026-12-20,8cf05c8,signoff run 5,-18.4,-52.1,2.9,0,0,10278,79042,round 2; hold and clock slew met; setup failed and two stale rows
+s01_signoff,2026-12-20,8cf05c8,signoff run 6,-11.4,-30.8,2.9,0,0,10278,79042,round 3 (Vt swaps); setup failed and two stale rows read at the run's start

@@ -22,11 +22,17 @@ Run    Database                              Verdict
 4      round 1 of the routed ECO (run        FAIL, 26 passed, electrical
        r11_eco_route), build/eco             failed on two stale pending rows,
                                              slack and clocks OPEN
+5      round 2, build/eco2                   FAIL, 26 passed, slack (setup) and
+                                             clocks (a stale row) failed
+6      round 3 (Vt swaps only), build/eco3   FAIL, 26 passed, slack (setup) and
+                                             clocks (a stale row) failed
 =====  ====================================  ====================================
 
-Runs 4 and later ran as ``make eco-signoff`` and ``make eco2-signoff``, each on
-its round's final folder (``-D final=build/eco/final`` and so on) and into a
-folder of its own under build/signoff.
+Runs 4 and later ran as ``make eco-signoff``, ``make eco2-signoff`` and
+``make eco3-signoff``, each on its round's final folder (``-D
+final=build/eco/final`` and so on) and into a folder of its own under
+build/signoff; runs 5 and 6 overlapped in time on the machine's 15 cores, and
+run 6 wrote runs/signoff.csv (``--record``).
 
 2 Run 1
 =======
@@ -169,4 +175,45 @@ failed. Slack and clocks were OPEN:
 Its figures: IR drop 1.58% (11.03 mV), power 36.61 mW, clock skew 77.7 ps and
 mean arrival 301.2 ps at SS, port skew 42.3 ps, utilization 57.8%, 79,022
 placed cells, 574.5 mm of wire.
+
+7 Runs 5 and 6
+==============
+
+Run 5 judged round 2. Hold passed in every mode and corner, the clock slew
+was 58.5 ps at TT (at most 60), and no pin was over its slew or capacitance
+limit. Slack failed on setup and on the hold row, and clocks on the slew row,
+since nothing failed under those rows any more:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.018429 ns (at least 0), _122607_/QN to u_tt_port.tt_req_addr[48]_reg/D; 4 of 20152 endpoints miss, by 0.05205 ns in all
+   fail pending/hold/*: nothing fails under the pending row dundeen_cbc:slack:hold/*: remove the row
+   fail pending/slew/*: nothing fails under the pending row dundeen_cbc:clocks:slew/*: remove the row
+   SIGNOFF FAIL dundeen_cbc (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Run 6 judged round 3, the Vt swaps on round 2's database. It started before
+the two rows were removed from signoff/pending, read the list as it stood, and
+so failed on them again; setup rose to -11.4 ps:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.011353 ns (at least 0), u_bank3.flush_state[1]_reg/QN to u_tt_port.tt_req_addr[48]_reg/D; 3 of 20152 endpoints miss, by 0.03078 ns in all
+   fail pending/hold/*: nothing fails under the pending row dundeen_cbc:slack:hold/*: remove the row
+   fail pending/slew/*: nothing fails under the pending row dundeen_cbc:clocks:slew/*: remove the row
+   SIGNOFF FAIL dundeen_cbc (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: worst hold +2.9 ps, clock slew 58.5 ps at TT, clock skew 77.6 ps
+and mean arrival 301.0 ps at SS, port skew 42.4 ps, IR drop 1.58% (11.03 mV),
+power 36.61 mW (13.01 mW in the macros), utilization 57.8%, 79,042 placed
+cells, 574.5 mm of wire and 931,821 vias. Routing, DRC, LVS, gate-level runs
+with MBIST, equivalence and every other check passed as in run 4.
+
+With the two rows removed, ``signoff run --only slack,clocks,electrical -D
+final=build/eco3/final --out build/signoff/eco3_pending`` on the same database
+gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 362 s
+   OPEN  slack        64 of 66 items passed, 363 s
 

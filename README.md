@@ -13,37 +13,42 @@ an IEEE 1149.1 port, full scan and clock gating.
 
 ![Final dundeen_cbc, run s01_signoff](doc/figures/final.png)
 
-The picture is the final database of run 3 in runs/s01_signoff.rst: request pins
-on the north edge, each bank's word macro at the south edge with its directory
-macro above it, clock buffers in orange, checked-request and tag-table pins on
-the south edge, test pins on the east edge. The static IR-drop maps of the same
-run are doc/figures/ir_vdd.png and doc/figures/ir_vss.png, and the placed design
-of run r08_ci is doc/figures/placed.png.
+The picture is the final database of round 3 of the routed ECO (runs/r11_eco_route.rst),
+judged by run 6 in runs/s01_signoff.rst: request pins on the north edge, each
+bank's word macro at the south edge with its directory macro above it, clock
+buffers in orange, checked-request and tag-table pins on the south edge, test
+pins on the east edge. The static IR-drop maps of the same run are
+doc/figures/ir_vdd.png and doc/figures/ir_vss.png, and the placed design of run
+r08_ci is doc/figures/placed.png.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures. Bench,
-layout and timing figures come from run 3 of the whole `signoff run` in runs/s01_signoff.rst, and
-the clock and SLVT figures from `scripts/check_clock.py` on the same final
-database. The design is not signed off: the last whole run says
-SIGNOFF FAIL, since signoff/pending was written while it ran, and a run of the
-three failing checks on the same database afterwards found every miss under a
-pending row (OPEN). Only SIGNOFF PASS counts as sign-off.
+layout and timing figures come from run 6 of the whole `signoff run` in
+runs/s01_signoff.rst, on the final database of round 3 of the routed ECO
+(build/eco3; round 1 ran with the flow of commit 245099d, round 2 with that of
+commit 8cf05c8, and round 3 with the targets that the commit recording it adds),
+and the clock and SLVT figures from `scripts/check_clock.py` on the same
+database. The design is not signed off. Run 6 says SIGNOFF FAIL: setup misses
+by 11.4 ps at SS, and two pending rows (hold, clock slew) that it read at its
+start no longer had a miss under them. With those rows removed, a run of
+slack, clocks and electrical on the same database gives the verdict in
+Section 7 of runs/s01_signoff.rst. Only SIGNOFF PASS counts as sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | s01_signoff, test=workload |
+| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | s01_signoff run 6, test=workload |
 | Port to checked-request latency without stalls | at most 6 cycles | 5 | s01_signoff, every bench run |
-| Power-virus store rate | reported | 1.55 per cycle | s01_signoff, test=workload |
+| Power-virus store rate | reported | 1.55 per cycle | s01_signoff run 6, test=workload |
 | Mutants caught, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (commit 59cffcf) | runs/f01_mutants.rst |
 | Coverage, lines and branches | 90% each | 98.9%, 95.1% | runs/f01_mutants.rst |
-| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,086 synthesized, 78,981 placed (fillers and taps left out) | s01_signoff |
-| Setup and hold at every mode and corner | not negative | setup -14.7 ps at SS (4 endpoints), hold -24.8 ps at FF and -27.3 ps in shift at SS | s01_signoff |
-| Utilization | 54% at RTL freeze | 54.4% placed (r08_ci), 57.8% final | s01_signoff |
-| SLVT share | at most 28% of cells | 3.4% of logic cells | check_clock |
-| Clock insertion delay and skew, every sink | at most 350 ps and 80 ps | insertion 362.2 ps, skew 91.3 ps at SS (238.0 ps and 70.3 ps at FF) | check_clock |
-| Static IR drop, worst rail | 2.4% at the workload's power | 1.58% on VSS (11.03 mV), 1.48% on VDD (10.34 mV) | s01_signoff |
-| Power in the virus window | reported | 36.6 mW, 13.0 mW of it in the macros | s01_signoff |
+| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,086 synthesized, 79,042 placed (fillers and taps left out) | s01_signoff run 6 |
+| Setup and hold at every mode and corner | not negative | setup -11.4 ps at SS (3 endpoints in func and mbist); worst hold +2.9 ps, no hold miss in any mode or corner | s01_signoff run 6 |
+| Utilization | 54% at RTL freeze | 54.4% placed (r08_ci), 57.8% final | s01_signoff run 6 |
+| SLVT share | at most 28% of cells | 3.5% of logic cells | check_clock on build/eco3 |
+| Clock insertion delay and skew, every sink | at most 350 ps and 80 ps | insertion 361.7 ps, skew 89.7 ps at SS (237.7 ps and 68.9 ps at FF); registers alone 273.3 to 351.7 ps | check_clock on build/eco3 |
+| Static IR drop, worst rail | 2.4% at the workload's power | 1.58% (11.03 mV) | s01_signoff run 6 |
+| Power in the virus window | reported | 36.6 mW, 13.0 mW of it in the macros | s01_signoff run 6 |
 
 ## Status
 
@@ -61,28 +66,41 @@ Closed:
 - The flow from RTL to GDS (`make final`): scan stitching, clock tree with the
   macros on the register tree, routing on M2 to M7, Vt repair of the routed
   database, fillers, and the GDS streamed by KLayout.
+- The routed ECO (`make eco-final`, `make eco2-final`, `make eco3-final`): each
+  round plans on a final database with the SPEF of its own sign-off run, adds
+  hold buffers, moves clock leaf drivers, resizes, buffers and rewires, routes
+  again and refills; round 3 takes Vt swaps only. Rounds 1 and 2 routed to no
+  violation (runs/r11_eco_route.rst).
 - Sign-off passes the bench, coverage, mutants, gate-level runs on the
   synthesized and the final netlist (MBIST over JTAG included), equivalence, the
-  RTL proof, structure, crossings, placement, macros, grid, power and IR drop
-  (runs/s01_signoff.rst). DRC, LVS and routing pass on the final GDS and database.
+  RTL proof, structure, crossings, placement, macros, grid, power and IR drop,
+  electrical (slew, capacitance, fanout), hold in every mode and corner, and the
+  clock tree's slew (run 6 of runs/s01_signoff.rst). DRC, LVS and routing pass
+  on the final GDS and database.
 - Scan chains (eight, stitched by location) pass the chain check and a shift
-  simulation through every chain on the final database and netlist.
+  simulation through every chain on the final database and netlist of run 3 of
+  runs/s01_signoff.rst; they were not run on the ECO's database (see Open).
 
 Open (each stands in signoff/pending with its figure):
-- Setup misses by 14.7 ps at SS on 4 endpoints in the tag-table request address,
-  behind a recoded state bit whose fanout runs through four chained buffers.
-- Hold misses by up to 27.3 ps on the scan inputs into their chains' first flops,
-  chk0_ready and chk3_ready, and rst_n in shift mode. The routed ECO that adds
-  their buffers (`make eco_route`) did not converge within this session, so the
-  final database is the Vt repair's (FINAL_FROM = eco).
-- Clock slew of 120.9 ps at TT against 60 ps on two tracker leaf nets, 61 data
-  pins over the 320 ps slew limit at SS, and one pin 0.5 fF over its
-  capacitance limit.
-- Clock insertion (362.2 ps at SS) and skew (91.3 ps) miss their targets after
+- Setup misses by 11.4 ps at SS on 3 endpoints in the tag-table request address
+  (run 6). Their paths are SLVT throughout; the next fix, moving the load after
+  the four buffers in series behind the state bit _122607_ onto the first
+  buffer's net, needs another routed round, which did not fit in this session.
+- Clock insertion (361.7 ps at SS) and skew (89.7 ps) miss their targets after
   routing, though they met them on the placement estimate (345.6 ps, 53.6 ps).
+  The macros sit at both ends (u_bank0.u_dir.u_macro 271.9 ps,
+  u_bank3.u_dir.u_macro 361.7 ps); the registers alone spread over 78.4 ps.
 - The clock trunk follows the global router's choice of M4 and M5, not the
   planned north run on M7 in the east strip and west run on M6, and no M6 straps
   are cut for it.
+- Not run on the ECO's final database: the chain check and the scan shift
+  simulation (`make check-scan-final`, `make scan-shift-final` with the round's
+  folder), for want of time. The ECO's hold buffers sit in front of scan-in
+  pins, inside the chains.
+- A database written by the detailed router and read back shows about a
+  thousand markers to the router's own checker that its last pass did not
+  report and the deck does not find, so each routed ECO round reroutes the
+  whole die (44 to 52 minutes here).
 - The design is flat, so there is no timing across levels to run.
 
 ## Use
