@@ -174,9 +174,9 @@ eco3-signoff: eco3-final
 results: test timing final signoff-base
 	$(MAKE) eco-signoff
 	$(MAKE) eco2-signoff
-	$(MAKE) eco3-signoff
+	$(MAKE) eco3-final
 	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb check-clock check-scan-final scan-shift-final \
 	  build/eco3/final/$(FLOW_TOP).png
 	$(MAKE) pictures
-	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco3
 	$(MAKE) model
+	$(MAKE) eco3-signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco3 && exit $$status

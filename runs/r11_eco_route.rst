@@ -168,3 +168,11 @@ at both ends of the spread (u_bank0.u_dir.u_macro 271.9 ps). A plan that moved
 each macro to the tap nearest the registers' mean arrival was tried on the
 database of run 3 of runs/s01_signoff.rst and dropped: with 1 ps a micron for
 the wire, as at the tree stage, no other tap beat the current ones.
+
+6 Scan
+======
+
+``make check-scan-final`` and ``make scan-shift-final`` on round 3's final
+database and netlist (``FLOW_OUT=build/eco3``) both passed: eight chains of
+1,217 or 1,218 flops, each shifting its pattern with 96 positions checked and
+no error, the ECO's hold buffers in front of the scan inputs included.

@@ -78,8 +78,8 @@ Closed:
   clock tree's slew (run 6 of runs/s01_signoff.rst). DRC, LVS and routing pass
   on the final GDS and database.
 - Scan chains (eight, stitched by location) pass the chain check and a shift
-  simulation through every chain on the final database and netlist of run 3 of
-  runs/s01_signoff.rst; they were not run on the ECO's database (see Open).
+  simulation through every chain on round 3's final database and netlist
+  (96 positions checked in each chain), the ECO's hold buffers included.
 
 Open (each stands in signoff/pending with its figure):
 - Setup misses by 11.4 ps at SS on 3 endpoints in the tag-table request address
@@ -93,10 +93,6 @@ Open (each stands in signoff/pending with its figure):
 - The clock trunk follows the global router's choice of M4 and M5, not the
   planned north run on M7 in the east strip and west run on M6, and no M6 straps
   are cut for it.
-- Not run on the ECO's final database: the chain check and the scan shift
-  simulation (`make check-scan-final`, `make scan-shift-final` with the round's
-  folder), for want of time. The ECO's hold buffers sit in front of scan-in
-  pins, inside the chains.
 - A database written by the detailed router and read back shows about a
   thousand markers to the router's own checker that its last pass did not
   report and the deck does not find, so each routed ECO round reroutes the
@@ -125,15 +121,16 @@ is missing and runs `make test`; a clean clone takes about 15 minutes.
 | `make eco` | Vt swaps along the failing paths of the routed database, against its own extraction; no wire changes |
 | `make final` | Fillers, final database, netlist, DEF and SPEF, and the GDS streamed by KLayout |
 | `make signoff-base` | The whole `signoff run` on the final database, kept for its extraction even where it fails |
-| `make eco-final` | The routed ECO in build/eco: hold buffers, clock leaf moves, sizes and slew buffers planned on sign-off's extraction, incremental routing, fill and GDS |
-| `make eco-signoff` | The whole `signoff run` on the ECO's final database and GDS (build/signoff/eco) |
+| `make eco-final`, `make eco2-final` | Rounds 1 and 2 of the routed ECO in build/eco and build/eco2: hold buffers, clock leaf moves, sizes, buffers and rewires planned on the previous final database and its sign-off extraction, routing again, fill and GDS |
+| `make eco3-final` | Round 3 in build/eco3: Vt swaps of the same footprint on round 2's final database, and its GDS |
+| `make eco-signoff`, `make eco2-signoff`, `make eco3-signoff` | The whole `signoff run` on each round's final database and GDS (build/signoff/eco, eco2, eco3) |
 | `make check-clock` | Clock insertion delay and skew over every sink, macros included, and the SLVT share |
 | `make check-scan-final`, `make scan-shift-final` | Chain check and scan shift simulation on the final database and netlist |
 | `make signoff` | The whole `signoff run` on the final database and GDS |
 | `make pictures`, `make ir-picture` | Layout pictures of the placed and final designs, and the IR-drop maps of the whole run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make power-sources` | Bump feed points from the power grid |
-| `make results` | Every quoted result from committed files: `make test`, the flow to GDS, the sign-off run of its final database, the routed ECO with its own checks and sign-off run, the pictures and `make model` |
+| `make results` | Every quoted result from committed files: `make test`, the flow to GDS, the sign-off run of its final database, the three ECO rounds with their sign-off runs, the own checks and pictures of round 3, and `make model` |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
