@@ -7,7 +7,7 @@ Run r11_eco_route: the routed ECO in two rounds
 
 Each round plans its edits on a final database with the SPEF of that
 database's whole sign-off run, in func, mbist and shift at SS and FF
-(``flow/eco_route.tcl``, one mode a session), then makes them on the same
+(``flow/eco_route.tcl``, one mode for each OpenROAD run), then makes them on the same
 database with its fillers removed, legalizes only the touched cells, routes
 again on eight threads and refills (``flow/eco_route_apply.tcl``,
 ``flow/final.tcl``). Round 1 ran as ``make eco-final`` with the flow of commit
@@ -62,7 +62,7 @@ end-of-line spacing, 1 minimum width), and the same 62 on the Vt-repaired
 database, although the router's own last pass had reported none and the deck
 passes the GDS. Each ECO's routing therefore starts by repairing about a
 thousand such markers across the die; in run s01_signoff the same happened to
-the stopped ECO of that session (1,037 to 434 in three passes).
+the stopped ECO recorded there (1,037 to 434 in three passes).
 
 A first start of this round was stopped by the machine's memory limit: a
 ``check_drc`` of the whole die, run beside the router, grew to 49 GB. The
@@ -124,7 +124,7 @@ before, so the round's plan held no rewire for it.
 4 Round 3
 =========
 
-With no time left for another routed round in this session, round 3 took only
+With no time left for another routed round before this record, round 3 took only
 Vt swaps of the same footprint on round 2's final database, as fillers and
 wires stood: ``flow/eco.tcl`` and ``flow/eco_apply.tcl`` with round 2's final
 database linked in as the routed one (``make eco3-final``). Six rounds of swaps
@@ -145,7 +145,9 @@ Run 6 of runs/s01_signoff.rst judged round 3: setup -11.4 ps at SS on 3
 endpoints, the worst from u_bank3.flush_state[1]_reg into
 u_tt_port.tt_req_addr[48]_reg, hold +2.9 ps, clock slew 58.5 ps at TT, and
 every other check as in round 1. The flow's extraction and sign-off's agreed
-to within 0.1 ps on the worst setup slack in all three rounds.
+to within 0.1 ps on the worst setup slack in all three rounds. Run 7, a whole
+run on the same database with the stale pending rows removed, says SIGNOFF
+OPEN: 27 checks passed and setup is the one open item.
 
 5 Clock targets
 ===============

@@ -25,3 +25,4 @@ r11_eco_route,2026-12-20,8cf05c8,eco round 3,-11.4,-30.8,1.1,0,0,14637,79042,86 
 s01_signoff,2026-12-20,245099d,signoff run 4,-24.7,-64.0,-15.1,0,0,10276,79022,round 1 of the routed ECO; electrical failed on two stale pending rows; slack and clocks open
 s01_signoff,2026-12-20,8cf05c8,signoff run 5,-18.4,-52.1,2.9,0,0,10278,79042,round 2; hold and clock slew met; setup failed and two stale rows
 s01_signoff,2026-12-20,8cf05c8,signoff run 6,-11.4,-30.8,2.9,0,0,10278,79042,round 3 (Vt swaps); setup failed and two stale rows read at the run's start
+s01_signoff,2026-12-20,0b493ca,signoff run 7,-11.4,-30.8,2.9,0,0,10278,79042,round 3 with the stale pending rows removed; SIGNOFF OPEN with 27 passed and setup open

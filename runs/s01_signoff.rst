@@ -26,6 +26,8 @@ Run    Database                              Verdict
                                              clocks (a stale row) failed
 6      round 3 (Vt swaps only), build/eco3   FAIL, 26 passed, slack (setup) and
                                              clocks (a stale row) failed
+7      round 3 again, with the stale rows    OPEN, 27 passed, slack (setup)
+       removed from signoff/pending          open
 =====  ====================================  ====================================
 
 Runs 4 and later ran as ``make eco-signoff``, ``make eco2-signoff`` and
@@ -216,4 +218,25 @@ gave:
 
    PASS  electrical   19 of 19 items passed, 362 s
    OPEN  slack        64 of 66 items passed, 363 s
+   PASS  clocks       24 of 24 items passed, 1718 s
+   SIGNOFF PARTIAL dundeen_cbc (not signed off): 2 passed; open: slack; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+So on round 3's database every miss stands under a row of signoff/pending,
+and the only open sign-off item is setup.
+
+8 Run 7
+=======
+
+A whole run on round 3's database with signoff/pending as it now stands
+(``make eco3-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12``) gave the same
+figures as run 6 and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   OPEN  slack        64 of 66 items passed, 440 s
+   PASS  clocks       24 of 24 items passed, 1122 s
+   SIGNOFF OPEN dundeen_cbc (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. The one open item is setup, -11.4 ps at SS on 3
+endpoints, under its pending row.
 

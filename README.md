@@ -14,7 +14,7 @@ an IEEE 1149.1 port, full scan and clock gating.
 ![Final dundeen_cbc, run s01_signoff](doc/figures/final.png)
 
 The picture is the final database of round 3 of the routed ECO (runs/r11_eco_route.rst),
-judged by run 6 in runs/s01_signoff.rst: request pins on the north edge, each
+judged by run 7 in runs/s01_signoff.rst: request pins on the north edge, each
 bank's word macro at the south edge with its directory macro above it, clock
 buffers in orange, checked-request and tag-table pins on the south edge, test
 pins on the east edge. The static IR-drop maps of the same run are
@@ -24,31 +24,29 @@ r08_ci is doc/figures/placed.png.
 ## Targets and results
 
 The table compares the specification's targets with the latest figures. Bench,
-layout and timing figures come from run 6 of the whole `signoff run` in
+layout and timing figures come from run 7 of the whole `signoff run` in
 runs/s01_signoff.rst, on the final database of round 3 of the routed ECO
 (build/eco3; round 1 ran with the flow of commit 245099d, round 2 with that of
-commit 8cf05c8, and round 3 with the targets that the commit recording it adds),
-and the clock and SLVT figures from `scripts/check_clock.py` on the same
-database. The design is not signed off. Run 6 says SIGNOFF FAIL: setup misses
-by 11.4 ps at SS, and two pending rows (hold, clock slew) that it read at its
-start no longer had a miss under them. With those rows removed, a run of
-slack, clocks and electrical on the same database gives the verdict in
-Section 7 of runs/s01_signoff.rst. Only SIGNOFF PASS counts as sign-off.
+commit 8cf05c8, and round 3 with the targets of commit 0b493ca), and the clock
+and SLVT figures from `scripts/check_clock.py` on the same database. The design
+is not signed off: run 7 says SIGNOFF OPEN, with 27 checks passed and setup
+open (-11.4 ps at SS on 3 endpoints, under its row in signoff/pending). Only
+SIGNOFF PASS counts as sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | s01_signoff run 6, test=workload |
+| Checked requests per cycle, no bank conflicts | at least 4.0 | 4.0 | s01_signoff run 7, test=workload |
 | Port to checked-request latency without stalls | at most 6 cycles | 5 | s01_signoff, every bench run |
-| Power-virus store rate | reported | 1.55 per cycle | s01_signoff run 6, test=workload |
+| Power-virus store rate | reported | 1.55 per cycle | s01_signoff run 7, test=workload |
 | Mutants caught, general and control draws | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (commit 59cffcf) | runs/f01_mutants.rst |
 | Coverage, lines and branches | 90% each | 98.9%, 95.1% | runs/f01_mutants.rst |
-| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,086 synthesized, 79,042 placed (fillers and taps left out) | s01_signoff run 6 |
-| Setup and hold at every mode and corner | not negative | setup -11.4 ps at SS (3 endpoints in func and mbist); worst hold +2.9 ps, no hold miss in any mode or corner | s01_signoff run 6 |
-| Utilization | 54% at RTL freeze | 54.4% placed (r08_ci), 57.8% final | s01_signoff run 6 |
+| Cells (planned about 50,000) | 100,000 planned limit, 150,000 synthesized | 68,086 synthesized, 79,042 placed (fillers and taps left out) | s01_signoff run 7 |
+| Setup and hold at every mode and corner | not negative | setup -11.4 ps at SS (3 endpoints in func and mbist); worst hold +2.9 ps, no hold miss in any mode or corner | s01_signoff run 7 |
+| Utilization | 54% at RTL freeze | 54.4% placed (r08_ci), 57.8% final | s01_signoff run 7 |
 | SLVT share | at most 28% of cells | 3.5% of logic cells | check_clock on build/eco3 |
 | Clock insertion delay and skew, every sink | at most 350 ps and 80 ps | insertion 361.7 ps, skew 89.7 ps at SS (237.7 ps and 68.9 ps at FF); registers alone 273.3 to 351.7 ps | check_clock on build/eco3 |
-| Static IR drop, worst rail | 2.4% at the workload's power | 1.58% (11.03 mV) | s01_signoff run 6 |
-| Power in the virus window | reported | 36.6 mW, 13.0 mW of it in the macros | s01_signoff run 6 |
+| Static IR drop, worst rail | 2.4% at the workload's power | 1.58% (11.03 mV) | s01_signoff run 7 |
+| Power in the virus window | reported | 36.6 mW, 13.0 mW of it in the macros | s01_signoff run 7 |
 
 ## Status
 
@@ -75,17 +73,17 @@ Closed:
   synthesized and the final netlist (MBIST over JTAG included), equivalence, the
   RTL proof, structure, crossings, placement, macros, grid, power and IR drop,
   electrical (slew, capacitance, fanout), hold in every mode and corner, and the
-  clock tree's slew (run 6 of runs/s01_signoff.rst). DRC, LVS and routing pass
+  clock tree's slew (run 7 of runs/s01_signoff.rst). DRC, LVS and routing pass
   on the final GDS and database.
 - Scan chains (eight, stitched by location) pass the chain check and a shift
   simulation through every chain on round 3's final database and netlist
   (96 positions checked in each chain), the ECO's hold buffers included.
 
-Open (each stands in signoff/pending with its figure):
+Open (the first two stand in signoff/pending with their figures):
 - Setup misses by 11.4 ps at SS on 3 endpoints in the tag-table request address
-  (run 6). Their paths are SLVT throughout; the next fix, moving the load after
+  (run 7). Their paths are SLVT throughout; the next fix, moving the load after
   the four buffers in series behind the state bit _122607_ onto the first
-  buffer's net, needs another routed round, which did not fit in this session.
+  buffer's net, needs another routed round of about 80 minutes, not yet run.
 - Clock insertion (361.7 ps at SS) and skew (89.7 ps) miss their targets after
   routing, though they met them on the placement estimate (345.6 ps, 53.6 ps).
   The macros sit at both ends (u_bank0.u_dir.u_macro 271.9 ps,
