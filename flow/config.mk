@@ -129,6 +129,12 @@ ECO_HOLD_BUFFER    ?= BUFx2_ASAP7_75t_R
 # Buffer after a driver that has no larger drive, such as a flop, on a net over
 # its slew limit
 ECO_SLEW_BUFFER    ?= BUFx4f_ASAP7_75t_L
+# On a path that misses setup by less than ECO_SETUP_MARGIN, a load that its
+# wire delays by more than ECO_SETUP_WIRE_PS at SS gets a buffer of its own
+# beside its driver, which then drives the long wire with a fast edge. 0
+# leaves the edit out, as in rounds 1 and 2; round 4 sets it.
+ECO_SETUP_WIRE_PS  ?= 0
+ECO_SETUP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
 # Clock slew in ps at SS above which a leaf driver moves to its registers.
 # Sign-off's limit is 60 ps at TT.
 ECO_CLOCK_SLEW_PS  ?= 70

@@ -13,6 +13,7 @@
 #   buffer PIN MASTER     a buffer at a driver's output, ahead of all its loads
 #   split PIN MASTER      a second buffer for the far half of a driver's loads
 #   rewire PIN NET        a load after buffers in series onto the first one's net
+#   isolate PIN MASTER    a buffer beside the driver of a load at the end of a long wire
 
 read_db $::env(ECO_BASE)
 source flow/load.tcl
@@ -156,6 +157,7 @@ close $handle
 # buffer and logic cell left on the path takes a faster Vt of the same
 # footprint, or the next drive once it is SLVT.
 set rewires {}
+set isolates {}
 foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
                 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
   puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -179,6 +181,23 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
       set run {}
     }
   }
+  # A load whose wire delays it by more than ECO_SETUP_WIRE_PS gets a buffer
+  # beside its driver (after a rewire, the new one).
+  if {$::env(ECO_SETUP_WIRE_PS) > 0} {
+    set previous {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {[llength $previous] && [get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
+        lassign $previous driver driven
+        if {[get_property $driver direction] eq "output" && [get_cells -quiet -of_objects $driver] ne ""
+            && $arrival - $driven > $::env(ECO_SETUP_WIRE_PS)} {
+          dict set isolates [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
   foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -192,6 +211,10 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
 dict for {pin net} $rewires {
   puts $plan [list rewire $pin $net]
   puts "ECO: $pin moves to $net"
+}
+dict for {pin master} $isolates {
+  puts $plan [list isolate $pin $master]
+  puts "ECO: $master in front of $pin"
 }
 dict for {name master} $sizes {
   puts $plan [list size $name $master]

@@ -86,6 +86,17 @@ foreach line $edits {
         -buffer_name eco_slew_$index -net_name eco_slew_net_$index
       incr index
     }
+    isolate {
+      # The load's driver is looked up here, after any rewire of the plan.
+      lassign $line kind name master
+      set load [get_pins $name]
+      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+      insert_buffer -buffer_cell $master -load_pins $load \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_setup_$index -net_name eco_setup_net_$index
+      incr index
+    }
     rewire {
       lassign $line kind name net_name
       set iterm [$block findITerm $name]
@@ -107,7 +118,8 @@ foreach line $edits {
 
 # insert_buffer appends a number of its own to each name.
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]} {
+  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]
+      || [string match eco_setup_* [$inst getName]]} {
     lappend touched [$inst getName]
   }
 }
