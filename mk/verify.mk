@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
         check-clock check-scan-final scan-shift-final ir-picture signoff signoff-base eco-final eco-signoff \
-        eco2-final eco2-signoff eco3-final eco3-signoff eco4-final eco4-signoff test results
+        eco2-final eco2-signoff eco3-final eco3-signoff eco4-final eco4-signoff eco5-final eco5-signoff test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -156,22 +156,29 @@ eco2-final:
 eco2-signoff: eco2-final
 	$(ECO2) signoff || test -s $(SIGNOFF_OUT)/eco2/parasitics/SS.spef
 
-# Round 3 takes only Vt swaps of the same footprint (flow/eco.tcl and
-# eco_apply.tcl) on round 2's final database, filled as it is, so that no wire
-# changes and no routing runs. The stage before it is round 2's final
-# database, linked in as the round's routed one.
-ECO3_MAKE = $(MAKE) FLOW_OUT=build/eco3 FINAL_FROM=eco SIGNOFF_NAME=eco3
+# Rounds 3 and 5 take only Vt swaps of the same footprint (flow/eco.tcl and
+# eco_apply.tcl) on the previous round's final database, filled as it is, so
+# that no wire changes and no routing runs. That database is linked in as the
+# round's routed one.
+# vt_round(OUT, BASE_OUT, SIGNOFF_NAME, MAKE_ARGUMENTS)
+vt_make = $(MAKE) FLOW_OUT=$(1) FINAL_FROM=eco SIGNOFF_NAME=$(2) -o $(1)/eco/$(FLOW_TOP).odb
+define vt_round
+	@mkdir -p $(1)/route $(1)/eco
+	ln -sfn $(abspath $(2)/final/$(FLOW_TOP).odb) $(1)/route/$(FLOW_TOP).odb
+	ln -sfn $(abspath $(FLOW_OUT)/scan) $(1)/scan
+	$(MAKE) FLOW_OUT=$(1) $(4) script SCRIPT=flow/eco.tcl
+	$(MAKE) FLOW_OUT=$(1) $(4) script SCRIPT=flow/eco_apply.tcl
+	$(call vt_make,$(1),$(3)) final $(1)/final/$(FLOW_TOP).gds
+endef
+ECO3_MAKE = $(call vt_make,build/eco3,eco3)
+# Round 5 swaps along every path within 10 ps of failing setup.
+ECO5_MAKE = $(call vt_make,build/eco5,eco5)
 
 eco3-final: eco2-final
-	@mkdir -p build/eco3/route build/eco3/eco
-	ln -sfn $(abspath build/eco2/final/$(FLOW_TOP).odb) build/eco3/route/$(FLOW_TOP).odb
-	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco3/scan
-	$(ECO3_MAKE) script SCRIPT=flow/eco.tcl
-	$(ECO3_MAKE) script SCRIPT=flow/eco_apply.tcl
-	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb final build/eco3/final/$(FLOW_TOP).gds
+	$(call vt_round,build/eco3,build/eco2,eco3,)
 
 eco3-signoff: eco3-final
-	$(ECO3_MAKE) -o build/eco3/eco/$(FLOW_TOP).odb signoff || test -s $(SIGNOFF_OUT)/eco3/parasitics/SS.spef
+	$(ECO3_MAKE) signoff || test -s $(SIGNOFF_OUT)/eco3/parasitics/SS.spef
 
 eco4-final: eco3-signoff
 	@mkdir -p build/eco4
@@ -179,21 +186,27 @@ eco4-final: eco3-signoff
 	$(ECO4) final build/eco4/final/$(FLOW_TOP).gds
 
 eco4-signoff: eco4-final
-	$(ECO4) signoff
+	$(ECO4) signoff || test -s $(SIGNOFF_OUT)/eco4/parasitics/SS.spef
+
+eco5-final: eco4-final
+	$(call vt_round,build/eco5,build/eco4,eco5,ECO_SETUP_MARGIN=10)
+
+eco5-signoff: eco5-final
+	$(ECO5_MAKE) signoff
 
 # Every result that the README and runs/ quote, from committed files: the CI
 # sequence, the flow to GDS, the whole sign-off run of its final database, the
-# four rounds of the routed ECO with their sign-off runs, the own checks and
-# pictures of round 4, and the Murphi models. The sign-off verdict that counts
-# is that of the last round, and make results ends with its status. A miss of
-# check-clock is printed and stands in signoff/pending.
+# rounds of the routed ECO with the sign-off runs that the next round plans on,
+# the own checks and pictures of round 5, and the Murphi models. The sign-off
+# verdict that counts is that of the last round, and make results ends with
+# its status. A miss of check-clock is printed and stands in signoff/pending.
 results: test timing final signoff-base
 	$(MAKE) eco-signoff
 	$(MAKE) eco2-signoff
 	$(MAKE) eco3-signoff
-	$(MAKE) eco4-final
-	$(ECO4) check-scan-final scan-shift-final build/eco4/final/$(FLOW_TOP).png
-	$(ECO4) check-clock || echo "make results: check-clock failed on round 4 (see signoff/pending)" >&2
+	$(MAKE) eco5-final
+	$(ECO5_MAKE) check-scan-final scan-shift-final build/eco5/final/$(FLOW_TOP).png
+	$(ECO5_MAKE) check-clock || echo "make results: check-clock failed on round 5 (see signoff/pending)" >&2
 	$(MAKE) pictures
 	$(MAKE) model
-	$(MAKE) eco4-signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco4 && exit $$status
+	$(MAKE) eco5-signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco5 && exit $$status
