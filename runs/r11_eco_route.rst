@@ -1,5 +1,5 @@
 ====================================================
-Run r11_eco_route: the routed ECO in two rounds
+Run r11_eco_route: the routed ECO in five rounds
 ====================================================
 
 1 Run
@@ -149,7 +149,83 @@ to within 0.1 ps on the worst setup slack in all three rounds. Run 7, a whole
 run on the same database with the stale pending rows removed, says SIGNOFF
 OPEN: 27 checks passed and setup is the one open item.
 
-5 Clock targets
+5 Round 4
+=========
+
+Run 7's worst path started at a late register (u_bank3.flush_state[1], clocked
+at 362.5 ps at SS with derates) and ended at tt_req_addr[48], clocked through
+the tag-table port's gate at 269.3 ps. Two of its wires were long: a BUFx3 drove
+28.9 fF into the OA21x2 _082101_ (34.3 ps of wire, 127.5 ps slew), and the last
+XOR2x2 drove 17.7 fF to the flop (15.7 ps of wire, 113 ps slew, which also
+raised the flop's setup time to 40.8 ps). The planner gained one edit for this
+(``isolate``): on a path within ``ECO_SETUP_MARGIN`` of failing setup, a load
+that its wire delays by more than ``ECO_SETUP_WIRE_PS`` at SS gets a
+BUFx4f_SL of its own beside its driver. The rule is off by default, so rounds 1
+and 2 plan as before.
+
+Two clock edits were weighed in the same session, with the cells swapped in
+OpenSTA on run 7's extraction, and left out:
+
+==============================================  ==============  ================  ============
+Change                                          Macro 6 clock   flush_state[1]    Worst setup
+==============================================  ==============  ================  ============
+none (run 7)                                    379.8 ps        362.5 ps          -11.4 ps
+clkbuf_macro_6 BUFx8 to BUFx16f                 366.6 ps        364.1 ps          -12.9 ps
+and clkbuf_leaf_114_clk_regs BUFx16f to BUFx24  366.6 ps        364.1 ps          -14.7 ps
+==============================================  ==============  ================  ============
+
+(Arrivals at SS with the SDC's derates.) The larger macro buffer takes 13 ps off
+the latest macro, but its input loads the branch that clocks the failing
+path's start, and the larger leaf driver made its own registers later (369.2
+to 373.8 ps), so neither brings insertion and skew under their targets.
+
+Round 4 ran as ``make eco4-final`` with the flow of commit c1ac533, on round 3's
+final database and the SPEF of run 7, with a setup margin of 10 ps (20
+endpoints) and a wire bar of 8 ps. Its plan held 11 rewires, 19 isolating
+buffers, 65 Vt swaps and 34 larger drives, and no hold buffer, since no
+endpoint in any mode was under the 10 ps margin apart from a macro input
+(2.9 ps at u_bank3.u_dir.u_macro/addr_in[3], which the planner leaves to the
+macro's own margin). The 113 touched cells moved at most 1.0 um, 190 nets lost
+their wires, and detailed routing took five passes and 40 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1743.
+   [INFO DRT-0199]   Number of violations = 263.
+   [INFO DRT-0199]   Number of violations = 229.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+
+In the flow's extraction of the final database, setup rose from -11.4 to -4.4 ps
+and TNS from -30.8 to -4.4 ps. The three endpoints of run 7 passed (tt_req_addr[48]
+at +4.0 ps, with the isolating buffer in front of its D pin), and the one left
+was tt_req_addr[49], now from u_bank0.miss_state[5] through four RVT and LVT
+cells (_081775_, _081776_, _081821_, _082035_). No whole sign-off run was made
+on round 4, since round 5 plans on the flow's extraction.
+
+6 Round 5
+=========
+
+Round 5 took Vt swaps of the same footprint on round 4's final database, as
+round 3 did, over every path within 10 ps (``make eco5-final``, targets of commit
+b5443eb):
+
+.. code-block:: text
+
+   worst slack max -4.41
+   ECO: round 1, 3 paths under 10 ps, 32 cells swapped, worst -0.7 ps
+   ECO: round 2, 2 paths under 10 ps, 3 cells swapped, worst 2.3 ps
+   ECO: round 3, 1 paths under 10 ps, 7 cells swapped, worst 2.6 ps
+   ECO: round 4, 1 paths under 10 ps, 4 cells swapped, worst 4.0 ps
+   ECO: round 5, 1 paths under 10 ps, 0 cells swapped, worst 4.0 ps
+   ECO: after repair, 46 swaps
+   worst slack max 4.04
+
+Hold stayed at +3.1 ps in the same extraction. Run 8 of runs/s01_signoff.rst
+judged round 5's final database and GDS and says SIGNOFF PASS, with setup at
++4.0 ps at SS and hold at +3.1 ps at FF.
+
+7 Clock targets
 ===============
 
 ``scripts/check_clock.py`` on each round's final database, with the flow's
@@ -160,9 +236,11 @@ Round   Registers at SS     Every sink at SS    Skew, SS   Skew, FF
 ======  ==================  ==================  =========  ========
 1       273.4 to 351.7 ps   271.9 to 361.7 ps   89.8 ps    69.0 ps
 3       273.3 to 351.7 ps   271.9 to 361.7 ps   89.7 ps    68.9 ps
+5       273.4 to 351.8 ps   272.1 to 361.7 ps   89.6 ps    68.9 ps
 ======  ==================  ==================  =========  ========
 
-The ECO moved three leaf drivers and no macro tap, so insertion (361.7 ps at
+The ECO moved three leaf drivers and no macro tap, and round 4 changed no clock
+cell (section 5), so insertion (361.7 ps at
 u_bank3.u_dir.u_macro) and skew stay over their targets of 350 and 80 ps. The
 eight macro buffers take 46 to 59 ps each from tap to macro pin, and their
 taps, chosen on the placement estimate at the tree stage, now put the macros
@@ -171,10 +249,21 @@ each macro to the tap nearest the registers' mean arrival was tried on the
 database of run 3 of runs/s01_signoff.rst and dropped: with 1 ps a micron for
 the wire, as at the tree stage, no other tap beat the current ones.
 
-6 Scan
+The registers over 350 ps at SS all hang on one leaf driver,
+clkbuf_leaf_114_clk_regs (14 registers, the latest at 351.8 ps). That leaf serves two
+groups of 15 sinks each, bank 2 and bank 3 registers at x = 125 to 134 um and bank 3
+registers at x = 160 to 169 um, with its driver at x = 157 um, so the far group
+hangs on about 30 um of wire. A move of the driver to the middle or a second
+leaf for the far group was estimated to gain 2 to 3 ps at most, within the
+error of the estimate, and a clock round costs a whole reroute, so neither was
+made. The cause lies in the tree stage's clustering, which joined the two
+groups, and the macro buffers' taps, which were chosen there too.
+
+8 Scan
 ======
 
-``make check-scan-final`` and ``make scan-shift-final`` on round 3's final
-database and netlist (``FLOW_OUT=build/eco3``) both passed: eight chains of
+``make check-scan-final`` and ``make scan-shift-final`` on the final database
+and netlist of round 3 (``FLOW_OUT=build/eco3``) and of round 5
+(``FLOW_OUT=build/eco5``) passed: eight chains of
 1,217 or 1,218 flops, each shifting its pattern with 96 positions checked and
 no error, the ECO's hold buffers in front of the scan inputs included.

@@ -28,10 +28,12 @@ Run    Database                              Verdict
                                              clocks (a stale row) failed
 7      round 3 again, with the stale rows    OPEN, 27 passed, slack (setup)
        removed from signoff/pending          open
+8      round 5 (round 4's rerouted edits     PASS, 28 passed
+       and Vt swaps), build/eco5
 =====  ====================================  ====================================
 
-Runs 4 and later ran as ``make eco-signoff``, ``make eco2-signoff`` and
-``make eco3-signoff``, each on its round's final folder (``-D
+Runs 4 to 7 ran as ``make eco-signoff``, ``make eco2-signoff`` and
+``make eco3-signoff``, and run 8 as ``make eco5-signoff``, each on its round's final folder (``-D
 final=build/eco/final`` and so on) and into a folder of its own under
 build/signoff; runs 5 and 6 overlapped in time on the machine's 15 cores, and
 run 6 wrote runs/signoff.csv (``--record``).
@@ -239,4 +241,44 @@ figures as run 6 and wrote runs/signoff.csv:
 
 Every other check passed. The one open item is setup, -11.4 ps at SS on 3
 endpoints, under its pending row.
+
+9 Run 8
+=======
+
+Round 4 of the routed ECO rerouted 19 buffers beside the drivers of long wires,
+11 rewires and 99 new sizes, and round 5 took 46 Vt swaps on its database
+(runs/r11_eco_route.rst, sections 5 and 6). Before the run, the setup row was
+removed from signoff/pending, since the flow's extraction of round 5 showed
++4.0 ps. ``make eco5-signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` with the
+targets of commit b5443eb took 18 minutes and wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 520 s
+   PASS  clocks       24 of 24 items passed, 1065 s
+   SIGNOFF PASS dundeen_cbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The table compares it with run 7.
+
+=====================================  ==================  ==================
+Figure                                 Run 7 (round 3)     Run 8 (round 5)
+=====================================  ==================  ==================
+Worst setup, SS (func and mbist)       -11.4 ps            +4.0 ps
+Setup endpoints missing                3                   0
+Worst hold (FF, macro input)           +2.9 ps             +3.1 ps
+Clock slew, TT                         58.5 ps             58.5 ps
+Port skew, SS                          42.4 ps             42.4 ps
+Static IR drop, worst rail             1.58% (11.03 mV)    1.58% (11.03 mV)
+Power in the virus window              36.61 mW            36.62 mW
+Placed cells                           79,042              79,061
+Utilization                            57.8%               57.8%
+Wire                                   574.5 mm            574.9 mm
+=====================================  ==================  ==================
+
+The worst setup path is u_bank3.flush_state[1] to u_tt_port.tt_req_addr[49]
+(+4.0 ps at SS), and the worst hold is u_bank3.init_set[3] into
+u_bank3.u_dir.u_macro/addr_in[3] at FF (+3.1 ps). DRC judged 55 of the die's
+273 windows, as in every run, and found no marker outside the 16 rules that
+stock blocks break. Every check passed, so the setup row is gone and
+signoff/pending holds only the project's own rows for clock insertion and skew.
 
