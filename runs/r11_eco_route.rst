@@ -253,9 +253,12 @@ The registers over 350 ps at SS all hang on one leaf driver,
 clkbuf_leaf_114_clk_regs (14 registers, the latest at 351.8 ps). That leaf serves two
 groups of 15 sinks each, bank 2 and bank 3 registers at x = 125 to 134 um and bank 3
 registers at x = 160 to 169 um, with its driver at x = 157 um, so the far group
-hangs on about 30 um of wire. A move of the driver to the middle or a second
-leaf for the far group was estimated to gain 2 to 3 ps at most, within the
-error of the estimate, and a clock round costs a whole reroute, so neither was
+hangs on about 30 um of wire. With placement estimates for the wires (M5's
+resistance for clock nets) on round 5's database, a move of that driver to
+between the two groups took 2.6 ps off the far group and put 7 ps on the near
+one, and the macro's buffer at BUFx16f took 12.6 ps off the macro and put 0.7
+to 1.3 ps on the rest of its branch. Together they would bring insertion to
+about 350 ps, within the error of the estimate, so no routed clock round was
 made. The cause lies in the tree stage's clustering, which joined the two
 groups, and the macro buffers' taps, which were chosen there too.
 
