@@ -140,7 +140,7 @@ ECO4 = $(call eco_make,build/eco4,build/eco3,eco3,eco4) ECO_SETUP_MARGIN=10 ECO_
 signoff-base:
 	$(MAKE) signoff || test -s $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics/SS.spef
 
-eco-final:
+eco-final: signoff-base
 	@mkdir -p build/eco
 	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco/scan
 	$(ECO1) final build/eco/final/$(FLOW_TOP).gds
@@ -148,7 +148,7 @@ eco-final:
 eco-signoff: eco-final
 	$(ECO1) signoff || test -s $(SIGNOFF_OUT)/eco/parasitics/SS.spef
 
-eco2-final:
+eco2-final: eco-signoff
 	@mkdir -p build/eco2
 	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco2/scan
 	$(ECO2) final build/eco2/final/$(FLOW_TOP).gds
@@ -200,13 +200,9 @@ eco5-signoff: eco5-final
 # the own checks and pictures of round 5, and the Murphi models. The sign-off
 # verdict that counts is that of the last round, and make results ends with
 # its status. A miss of check-clock is printed and stands in signoff/pending.
-results: test timing final signoff-base
-	$(MAKE) eco-signoff
-	$(MAKE) eco2-signoff
-	$(MAKE) eco3-signoff
-	$(MAKE) eco5-final
+results: test timing final signoff-base eco-signoff eco2-signoff eco3-signoff eco5-final
 	$(ECO5_MAKE) check-scan-final scan-shift-final build/eco5/final/$(FLOW_TOP).png
 	$(ECO5_MAKE) check-clock || echo "make results: check-clock failed on round 5 (see signoff/pending)" >&2
 	$(MAKE) pictures
 	$(MAKE) model
-	$(MAKE) eco5-signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco5 && exit $$status
+	$(ECO5_MAKE) signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco5 && exit $$status

@@ -130,7 +130,7 @@ is missing and runs `make test`; a clean clone takes about 15 minutes.
 | `make pictures`, `make ir-picture` | Layout pictures of the placed and final designs, and the IR-drop maps of the whole run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make power-sources` | Bump feed points from the power grid |
-| `make results` | Every quoted result from committed files: `make test`, the flow to GDS, the sign-off run of its final database, the five ECO rounds with the sign-off runs that the next rounds plan on, the own checks and pictures of round 5, round 5's sign-off run, and `make model` |
+| `make results` | Every quoted result from committed files: `make test`, the flow to GDS, the sign-off run of its final database, the five ECO rounds with the sign-off runs that the next rounds plan on, the own checks and pictures of round 5, round 5's sign-off run, and `make model`, each stage once |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
