@@ -29,3 +29,4 @@ s01_signoff,2026-12-20,0b493ca,signoff run 7,-11.4,-30.8,2.9,0,0,10278,79042,rou
 r11_eco_route,2026-12-20,c1ac533,eco_route round 4,-4.4,-4.4,1.3,0,0,14640,79061,11 rewires and 19 buffers beside the drivers of long wires and 99 sizes planned on sign-off's SPEF of s01 run 7; routed in five passes; timing from the flow's OpenRCX extraction
 r11_eco_route,2026-12-20,b5443eb,eco round 5,4.0,0.0,1.3,0,0,14640,79061,46 Vt swaps of the same footprint on round 4's final database; sign-off run 8
 s01_signoff,2026-12-20,b5443eb,signoff run 8,4.0,0.0,3.1,0,0,10281,79061,round 5; SIGNOFF PASS with 28 passed
+s01_signoff,2026-12-20,a986b9a,signoff run 9,4.0,0.0,3.1,0,0,10281,79061,round 5 again with --release; SIGNOFF PASS with 29 passed and the record check within 2% of run 8

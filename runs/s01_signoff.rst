@@ -30,6 +30,8 @@ Run    Database                              Verdict
        removed from signoff/pending          open
 8      round 5 (round 4's rerouted edits     PASS, 28 passed
        and Vt swaps), build/eco5
+9      round 5 again, with --release         PASS, 29 passed (record
+                                             included)
 =====  ====================================  ====================================
 
 Runs 4 to 7 ran as ``make eco-signoff``, ``make eco2-signoff`` and
@@ -281,4 +283,21 @@ u_bank3.u_dir.u_macro/addr_in[3] at FF (+3.1 ps). DRC judged 55 of the die's
 273 windows, as in every run, and found no marker outside the 16 rules that
 stock blocks break. Every check passed, so the setup row is gone and
 signoff/pending holds only the project's own rows for clock insertion and skew.
+
+10 Run 9
+========
+
+A second whole run on the same database and GDS with the release bars,
+``signoff run signoff/dundeen_cbc.toml -D final=build/eco5/final --out
+build/signoff/release -j 12 --release`` at commit a986b9a, took 16 minutes. It
+also compared its figures with runs/signoff.csv, which run 8 wrote:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 313 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dundeen_cbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of run 8 came out within 2% again, so the sign-off run repeats on
+this database.
 

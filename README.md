@@ -30,7 +30,9 @@ runs/s01_signoff.rst, on the final database of round 5 of the routed ECO
 targets of commit b5443eb, on the rounds before them), and the clock and SLVT
 figures from `scripts/check_clock.py` on the same database. Run 8 says
 SIGNOFF PASS, with 28 checks passed, none failed, and six with nothing to judge
-(frozen, antenna, rebuilt, levels, faults and record). The clock insertion and
+(frozen, antenna, rebuilt, levels, faults and record). Run 9, the same run
+with the release bars, passed 29 checks, the comparison with runs/signoff.csv
+included. The clock insertion and
 skew targets, which the sign-off command does not measure, are missed and
 stand in signoff/pending as the project's own rows.
 
