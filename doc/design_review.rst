@@ -167,8 +167,9 @@ The findings on budgets are given in the following table.
      - Trunk north on M7 in an east strip, then west on M6 in a channel where the
        straps are cut.
      - ``scripts/check_clock.py`` (insertion at most 350 ps, skew at most 80 ps,
-       every sink). On the final database it fails both (run s01_signoff), and the
-       trunk follows the global router onto M4 and M5, so the fix is not in place
+       every sink). On round 5's final database it fails both (361.7 ps and
+       89.6 ps, run r11_eco_route), and the trunk follows the global router onto
+       M4 and M5, so the fix is not in place
    * - B4
      - With the first bump at (25, 25) um, the east column at x = 175 um overhung
        a 180 um outline by 3 um.

@@ -258,8 +258,10 @@ resistance for clock nets) on round 5's database, a move of that driver to
 between the two groups took 2.6 ps off the far group and put 7 ps on the near
 one, and the macro's buffer at BUFx16f took 12.6 ps off the macro and put 0.7
 to 1.3 ps on the rest of its branch. Together they would bring insertion to
-about 350 ps, within the error of the estimate, so no routed clock round was
-made. The cause lies in the tree stage's clustering, which joined the two
+about 350 ps, within the error of the estimate. A leaf of its own for the far
+group, fed from the same branch (clkbuf_4_11_0_clk_regs), took 2.5 ps off that
+group but loaded the branch, so that its other registers came later and the
+macro 6 ps later. No routed clock round was made. The cause lies in the tree stage's clustering, which joined the two
 groups, and the macro buffers' taps, which were chosen there too.
 
 8 Scan
