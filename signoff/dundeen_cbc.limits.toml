@@ -116,3 +116,11 @@ min    = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 6
+
+# Outline at the RTL freeze: the rectangle of 1.7:1 that holds the frozen
+# netlist at 54% utilization (core 207.41 x 122.04 um in a die of
+# 209.57 x 124.20 um). The outline stays fixed from here on.
+[[goal]]
+figure = "die_area_um2"
+min    = 25900
+max    = 26100
