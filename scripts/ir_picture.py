@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# ir_picture.py    static IR-drop map of one supply net
+# ir_picture.py    static IR-drop map and table of one supply net
 # ============================================================================
 
 import argparse
@@ -15,6 +15,7 @@ import pya
 
 COLUMNS   = ("Instance", "X location", "Y location", "Voltage")
 BIN_UM    = 2.0
+TABLE_UM  = 25.0
 LEVELS    = 24
 RAMP      = (0x440154, 0x3b528b, 0x21918c, 0x5ec962, 0xfde725)
 IMAGE     = (960, 540)
@@ -97,6 +98,36 @@ def read_config(path, net):
 
 
 # ----------------------------------------------------------------------------
+# Table
+# ----------------------------------------------------------------------------
+
+def write_table(path, title, source, drops, die, bin_um, supply_mv, limit):
+    """Worst node of each bin_um square, in rows from the south-west corner."""
+    x0, y0, x1, y1 = die
+    worst = {}
+    for drop, name, x, y in drops:
+        key = (min(int((y - y0) // bin_um), int((y1 - y0) // bin_um)),
+               min(int((x - x0) // bin_um), int((x1 - x0) // bin_um)))
+        if key not in worst or drop > worst[key][0]:
+            worst[key] = (drop, name, x, y)
+    columns = ("Bin x um", "Bin y um", "Drop mV", "Drop %", "Node x um", "Node y um", "Instance")
+    rows = []
+    for (row, column), (drop, name, x, y) in sorted(worst.items()):
+        left, bottom = x0 + column * bin_um, y0 + row * bin_um
+        rows.append((f"{left:.0f} to {min(left + bin_um, x1):.0f}", f"{bottom:.0f} to {min(bottom + bin_um, y1):.0f}",
+                     f"{drop:.2f}", f"{100 * drop / supply_mv:.3f}", f"{x:.2f}", f"{y:.2f}", name))
+    widths = [max(len(heading), *(len(row[index]) for row in rows)) for index, heading in enumerate(columns)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [title, source, "", rule, "  ".join(heading.ljust(width) for heading, width in zip(columns, widths)).rstrip(), rule]
+    lines += ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    if limit is not None:
+        lines += ["", f"Limit {limit:g} % ({limit * supply_mv / 100:.2f} mV)."]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
 # Drawing helpers
 # ----------------------------------------------------------------------------
 
@@ -131,6 +162,8 @@ parser.add_argument("net", help="supply net, e.g. VDD")
 parser.add_argument("png", type=Path, help="picture to write")
 parser.add_argument("--config", type=Path, default=Path("signoff/dundeen_cbc.toml"))
 parser.add_argument("--supply", type=float, default=0.7, help="supply voltage of the IR corner in V")
+parser.add_argument("--table", type=Path, help="text table of the worst node per bin to write")
+parser.add_argument("--table-bin", type=float, default=TABLE_UM, help="bin size of the table in um")
 arguments = parser.parse_args()
 
 nodes = read_nodes(arguments.run / "ir" / f"{arguments.net}.voltage.csv")
@@ -157,6 +190,16 @@ for drop, _, x, y in drops:
 worst, worst_name, worst_x, worst_y = max(drops)
 limit_mv = limit * supply_mv / 100 if limit is not None else None
 top = max(worst, limit_mv or 0.0) or 1.0
+run_name = str(arguments.run).rstrip("/")
+
+if arguments.table:
+    if arguments.table_bin <= 0:
+        fail(f"--table-bin {arguments.table_bin:g} is not a positive size")
+    write_table(arguments.table,
+                f"{arguments.net} static IR drop, worst node per {arguments.table_bin:g} um bin, run {run_name}",
+                f"Written by scripts/ir_picture.py from {arguments.net}.voltage.csv of that run, "
+                f"against {arguments.supply:g} V.",
+                drops, die, arguments.table_bin, supply_mv, limit)
 
 # ----------------------------------------------------------------------------
 # Shapes
@@ -223,7 +266,6 @@ if limit_mv is not None:
     write(ink, f"{limit_mv:.3g} limit", bar_right + 2.5, y, text_um, pya.VAlign.VAlignCenter)
 
 # Title
-run_name = str(arguments.run).rstrip("/")
 write(ink, f"{arguments.net} static IR drop, run {run_name}", x0, y1 + 2.6 * text_um, text_um)
 write(ink, f"worst {worst:.2f} mV ({100 * worst / supply_mv:.2f} % of {arguments.supply:g} V) "
       f"at ({worst_x:.1f}, {worst_y:.1f}) in {worst_name}", x0, y1 + 0.9 * text_um, text_um)
@@ -268,3 +310,5 @@ view.zoom_box(pya.DBox(x0 - margin, legend_y - margin, right + margin, y1 + 3.6 
 arguments.png.parent.mkdir(parents=True, exist_ok=True)
 view.save_image(str(arguments.png), *IMAGE)
 print(f"{arguments.png}: {arguments.net}, worst {worst:.2f} mV at ({worst_x:.1f}, {worst_y:.1f}), {len(nodes)} nodes")
+if arguments.table:
+    print(f"{arguments.table}: worst node of each {arguments.table_bin:g} um bin")

@@ -366,6 +366,8 @@ module dundeen_cbc_tb;
   int          pool_tags      = 3;
   int          pool_lines     = 3;
   int          gen_index [4];
+  int          virus_miss_every = 256;
+  bit          virus_rotate     = 1'b0;
 
   // Tag-cache model, in bank order
   typedef struct {
@@ -1594,20 +1596,31 @@ module dundeen_cbc_tb;
     return r;
   endfunction
 
-  // Power virus: lane l stores whole lines to bank l with alternating
-  // addresses and data. Lane 0 cycles three tags through one set, so that
-  // every store misses with a dirty victim and one fill and one writeback run.
+  // Power virus: every lane stores whole lines with alternating addresses
+  // and data, lane l to bank l, or with +virus_rotate=1 to bank (l + j) mod 4.
+  // The two lines of each bank stay resident, so the stores hit. Every
+  // virus_miss_every-th store of lane 0 goes to one of three tags of a third
+  // set instead, which misses with a dirty victim, so that a writeback and a
+  // fill run while the other banks go on storing.
   function automatic request_t virus_request(int lane, int j);
     request_t  r;
     bit [51:0] addr;
+    bit [1:0]  bank;
+    bit [28:0] tag;
     bit        odd;
-    odd = j[0];
-    if (lane == 0)
-      addr = address(REGION, j % 3 == 0 ? 29'h0AA_AAAA : j % 3 == 1 ? 29'h155_5555 : 29'h0D5_5AAA,
-                     7'h55, 2'd0, odd ? 4'h5 : 4'hA, 6'h00);
+    odd  = j[0];
+    bank = virus_rotate ? 2'((lane + j) % 4) : 2'(lane);
+    if (lane == 0 && j % virus_miss_every == virus_miss_every - 1) begin
+      case ((j / virus_miss_every) % 3)
+        0:       tag = 29'h0AA_AAAA;
+        1:       tag = 29'h155_5555;
+        default: tag = 29'h0D5_5AAA;
+      endcase
+      addr = address(REGION, tag, 7'h33, bank, odd ? 4'h5 : 4'hA, 6'h00);
+    end
     else
-      addr = odd ? address(REGION, 29'h155_5555, 7'h2A, 2'(lane), 4'h5, 6'h00)
-                 : address(REGION, 29'h0AA_AAAA, 7'h55, 2'(lane), 4'hA, 6'h00);
+      addr = odd ? address(REGION, 29'h155_5555, 7'h2A, bank, 4'h5, 6'h00)
+                 : address(REGION, 29'h0AA_AAAA, 7'h55, bank, 4'hA, 6'h00);
     r = store(addr, 6'd63, 4'h0);
     r.cap = cap_root(odd ? 16'h556C : 16'hAA9C, odd ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA);
     r.cap[111:109] = odd ? 3'b010 : 3'b101;
@@ -1975,9 +1988,14 @@ module dundeen_cbc_tb;
 
   task automatic test_workload();
     int   id;
-    int   cycles;
+    int   fills_before;
+    int   writebacks_before;
     real  start_ns;
 
+    void'($value$plusargs("virus_miss_every=%d", virus_miss_every));
+    void'($value$plusargs("virus_rotate=%d", virus_rotate));
+    if (virus_miss_every < 1)
+      error($sformatf("virus_miss_every %0d is below 1", virus_miss_every));
     configure();
     probe();
 
@@ -1997,7 +2015,9 @@ module dundeen_cbc_tb;
     count_cycles = 0;
     measure_all  = 1'b1;
     count_on     = 1'b1;
+    $display("FIGURE steady_start_ns %0.3f", $realtime);
     wait_cycles(1000);
+    $display("FIGURE steady_end_ns %0.3f", $realtime);
     count_on     = 1'b0;
     measure_all  = 1'b0;
     gen_mode     = GEN_OFF;
@@ -2006,25 +2026,30 @@ module dundeen_cbc_tb;
       error($sformatf("%0d requests checked in %0d cycles, below four per cycle", count_taken, count_cycles));
     wait_quiet();
 
-    // power virus
+    // power virus, after its lines are resident
     fill_delay_min = 6;
     fill_delay_max = 10;
     gen_index      = '{default: 0};
     gen_mode       = GEN_VIRUS;
     wait_cycles(300);
-    count_taken  = 0;
-    count_stores = 0;
-    count_cycles = 0;
-    count_on     = 1'b1;
-    start_ns     = $realtime;
+    count_taken       = 0;
+    count_stores      = 0;
+    count_cycles      = 0;
+    count_on          = 1'b1;
+    fills_before      = fill_count;
+    writebacks_before = writeback_count;
+    start_ns          = $realtime;
     $display("FIGURE virus_start_ns %0.3f", start_ns);
     wait_cycles(3000);
     $display("FIGURE virus_end_ns %0.3f", $realtime);
     count_on = 1'b0;
     gen_mode = GEN_OFF;
     $display("FIGURE virus_stores_per_cycle %0.3f", real'(count_stores) / real'(count_cycles));
-    if (writeback_count == 0)
-      error("the virus ran without a writeback");
+    $display("bench: virus window with %0d fills and %0d writebacks, lane 0 missing every %0d stores%s",
+             fill_count - fills_before, writeback_count - writebacks_before, virus_miss_every,
+             virus_rotate ? ", banks rotating" : "");
+    if (fill_count == fills_before || writeback_count == writebacks_before)
+      error("the virus window ran without a fill or without a writeback");
     wait_quiet();
     flush_and_check("after the virus");
   endtask
@@ -3117,6 +3142,33 @@ module dundeen_cbc_tb;
     wait_quiet();
   endtask
 
+  // The top against the last byte, for every length of LOAD and STORE on
+  // every lane: a top at the last byte fails and one above it passes. A
+  // two-beat store checked on its first beat alone passes the first case.
+  task automatic length_sweep();
+    for (int length = 1; length <= 64; length++)
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < 4; k++) begin
+          bit [51:0] line_addr;
+          bit [51:0] first;
+          bit [63:0] last;
+          request_t  r;
+          int        id;
+
+          line_addr = address(4'(rnd(16)), 29'(rnd(1 << 20)), 7'(rnd(128)), 2'(rnd(4)), 4'(rnd(16)), 6'h00);
+          first     = line_addr + 52'(rnd(65 - length));
+          last      = 64'(first) + 64'(length - 1);
+          while (port_queue[p].size() > 8)
+            @(posedge clk);
+          r        = k[0] ? store(first, 6'(length - 1), 4'h0) : load(first, 6'(length - 1));
+          r.base   = 64'(line_addr) - 64'(16 * rnd(4));
+          r.top    = 65'(last) + 65'(k[1]);
+          r.cap    = cap_small(perms_all(), r.base, int'(64'(r.top) - r.base));
+          send(p, r, id);
+        end
+    wait_quiet();
+  endtask
+
   // Accesses that cross a line and CLOADs that are not 16 bytes and aligned
   task automatic format_cases();
     for (int p = 0; p < 4; p++) begin
@@ -3228,6 +3280,7 @@ module dundeen_cbc_tb;
     read_vectors();
     send_vectors(1'b0);
     bounds_sweep();
+    length_sweep();
     format_cases();
     configure();
     probe();
