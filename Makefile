@@ -239,3 +239,4 @@ clean-flow:
 # ============================================================================
 
 include mk/verify.mk
+include mk/handoff.mk
