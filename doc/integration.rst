@@ -2,136 +2,259 @@
 Dundeen-CBC integration notes
 =============================
 
-1 Scheduler contract
-====================
+1 Design
+========
 
-Dundeen-CBC sits between the front end of one DDR5 channel and that channel's
-scheduler. Its own ordering is safe only if the scheduler and the front end keep
-the rules below. The ports and the outcome of each collision are specified in the
-interface document (*Dundeen-CBC interface*).
+Dundeen-CBC is the capability-bounds checker and tag cache of one DDR5 channel.
+The memory controller holds twelve copies of it, one for each channel. Each copy
+sits between the channel's front end, which lies across the die and drives the
+four request ports on the north edge, and the channel's scheduler, which is
+placed against the south edge. The block is one flat ASAP7 design,
+``dundeen_cbc``, clocked at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, with eight
+fakeram macros along the south edge. Signals are routed on M2 to M7, and M8 and
+M9 carry the power meshes that the chip's bumps feed.
 
-1.1 Order
+The ports, registers, encodings and the outcome of every collision are
+specified in the interface document (*Dundeen-CBC interface*). These notes give
+what the chip needs around them. Unless a table names another source, the
+figures come from the final database of round 5 of the routed ECO
+(build/eco5/final) and from run 8 of the sign-off runs on it, which gave
+SIGNOFF PASS (*Run s01_signoff: the whole sign-off runs*, Section 9).
+
+2 Pin plan
+==========
+
+The pins are placed by data flow. Each request port lies over its own quarter
+of the north edge, above its lane. Each checked-request port lies on the south
+edge beside the channel of its bank, and the tag-table, response and error pins
+lie between banks 1 and 2, under the tracker. The clock and the core reset
+enter near the southeast corner, where the controller's clock spine ends, and
+the test pins lie on the upper half of the east edge, next to the TAP. The
+north and south pins are on M5 and the east pins on M4. Every pin is a
+rectangle 0.024 um wide along the edge and 0.240 um deep into the die, centred
+on a track of its layer.
+
+The tables below are written by ``scripts/pin_plan.py`` from the final database
+(``openroad -python -exit -no_splash scripts/pin_plan.py
+build/eco5/final/dundeen_cbc.odb doc/pin_plan.inc``) and must be made again
+whenever the database changes.
+
+.. include:: pin_plan.inc
+
+3 Clock
+=======
+
+3.1 Entry
 ---------
 
-The scheduler keeps read-after-write order for each address on each checked-request
-port and on the tag-table port. A read that is received after a write to the same
-address returns the written data. It need not keep write-after-read order, and may
-complete a load after a later write to the same address. The tracker exists for
-that case. No order is assumed between different checked-request ports, nor
-between a checked-request port and the tag-table port.
+The core clock ``clk`` enters on M5 at x = 201.996 um on the south edge,
+7.578 um from the southeast corner. A tree of LVT buffers takes it from there
+to 9,703 sinks, of which eight are the macro clock pins. The JTAG clock ``tck``
+enters on M4 at y = 105.468 um on the east edge and is asynchronous to ``clk``
+in the functional and MBIST modes. In scan shift both clocks come from the
+tester at 10 ns and in phase (Section 9.3).
 
-A completion with ``chkN_poison`` set must not be performed. It is returned to the
-requester as an error with its cause.
+3.2 Insertion delay
+-------------------
 
-1.2 IDs and responses
+The insertion delay is given in the following table. The sink columns are from
+``scripts/check_clock.py`` on build/eco5, which times the tree with the flow's
+extraction and without derates over every sink, macros included. The last
+column is the mean clock arrival at the registers that run 8 measured with its
+own extraction, which is the reference of every port budget in Section 4.
+The figures belong to the present tree and will be replaced when the tree is
+rebuilt.
+
+===== ====== ============= ========= ============= ========= ==========================
+Clock Corner Earliest (ps) Mean (ps) Latest (ps)   Skew (ps) Mean at registers, run 8
+                                                             (ps)
+===== ====== ============= ========= ============= ========= ==========================
+clk   SS     272.1         309.6     361.7         89.6      301.1
+clk   FF     168.8         197.7     237.7         68.9      192.5
+tck   SS                                                     78.3
+tck   FF                                                     46.6
+===== ====== ============= ========= ============= ========= ==========================
+
+The latest sink at both corners is the directory macro of bank 3, and the
+earliest at SS is the directory macro of bank 0. The registers alone spread
+from 273.4 to 351.8 ps at SS. The specification's targets of 350 ps insertion
+and 80 ps skew are therefore missed at SS and stand open in the sign-off's
+pending list. At every corner of run 8 the clock at each port register lies
+within 42.4 ps of the mean (the sign-off bar is 47 ps, 5% of the period).
+
+The port budgets count from that mean. They hold as given when the registers of
+the front end and the scheduler that face the block are clocked at the block's
+pin time plus the block's mean insertion delay. Any difference between the two
+moves every budget of that interface by the same amount.
+
+3.3 Uncertainty
+---------------
+
+Both clocks carry an uncertainty of 28 ps for setup and 8 ps for hold in every
+mode. Timing adds an on-chip variation derate of 5% early and late on cells and
+nets, and of 10% on the macros, whose Liberty view is typical only.
+
+4 Port budgets
+==============
+
+Each port has the budget given in the following table, by mode. An input delay
+is the arrival at the pin after the clock edge, latest (max) and earliest
+(min). An output delay is the time that the chip takes after the pin before the
+next edge (max), and its hold need (min). Both count from the mean clock
+arrival at the block's registers (Section 3.2). The clocks run at 943 ps
+(``clk``) and 20 ns (``tck``) in func and mbist, and both at 10 ns in shift.
+
+=================================================== ===== ===================== ===================
+Ports                                               Clock func and mbist (ps)   shift (ps)
+=================================================== ===== ===================== ===================
+reqN_valid, reqN_op, reqN_addr, reqN_len, reqN_id,  clk   input 470, min 0      input 2,500, min 0
+reqN_stag, reqN_cap, reqN_cap_tag
+reqN_ready                                          clk   output 470, min 0     output 2,500, min 0
+chkN_ready, tt_req_ready, tt_rsp_valid, tt_rsp_id,  clk   input 425, min 0      input 2,500, min 0
+tt_rsp_data, rsp_valid, rsp_id
+chkN_valid, chkN_op, chkN_addr, chkN_len, chkN_id,  clk   output 380, min 0     output 2,500, min 0
+chkN_poison, chkN_cause, tt_req_valid,
+tt_req_write, tt_req_addr, tt_req_id, tt_req_data,
+tt_rsp_ready, rsp_ready, rsp_tag_valid,
+rsp_tag_id, rsp_tag, err_parity
+tms, tdi, trst_n                                    tck   input 5,000, min 0    input 2,500, min 0
+tdo, scan_out[7]                                    tck   output 5,000, min 0   output 2,500, min 0
+test_mode, scan_en, scan_in[7:0]                    clk   input 235.75, min 0   input 2,500, min 0
+scan_out[6:0]                                       clk   output 235.75, min 0  output 2,500, min 0
+rst_n                                               clk   943 to the            input 2,500, min 0
+                                                          synchronizer, no hold
+=================================================== ===== ===================== ===================
+
+The request ready output has the 470 ps of its inputs, because the front end is
+across the die. In func and mbist ``test_mode`` and ``scan_en`` are held at 0,
+and ``rst_n`` is asynchronous, bounded by a maximum delay of one core period
+from the pin to its synchronizer. In shift ``test_mode`` is held at 1, the
+synchronizer is bypassed and ``rst_n`` is a clocked input like the others.
+Every budget assumes that each input, the clocks included, is driven by
+BUFx4_ASAP7_75t_R and that each output drives 5 fF. In func and mbist the crossings between ``clk`` and
+``tck`` inside the block are bounded by one core period and have no hold check,
+and the chip need not relate the two clocks.
+
+5 Scheduler contract
+====================
+
+The block's ordering is safe only if the scheduler and the front end keep the
+rules below.
+
+5.1 Order
+---------
+
+The scheduler keeps read-after-write order for each address on each
+checked-request port and on the tag-table port. A read that is received after a
+write to the same address returns the written data. It need not keep
+write-after-read order, and may complete a load after a later write to the same
+address. The tracker exists for that case. No order is assumed between
+different checked-request ports, nor between a checked-request port and the
+tag-table port.
+
+A completion with ``chkN_poison`` set must not be performed. It is returned to
+the requester as an error with its cause.
+
+5.2 IDs and responses
 ---------------------
 
-Request IDs are unique among the requests in flight on all four request ports. An
-ID may be used again once its completion has been performed and, for a CLOAD, its
-response has been sent. The scheduler sends the ID of every unpoisoned CLOAD on the
-response port exactly once, after the CLOAD's completion has transferred on its
-checked-request port. A CLOAD whose ID is never returned keeps its tracker credit
-until the next core reset, and the lanes stall once all credits are held. IDs of
-other requests may be sent too, and they return tag 0. The tag result on
-``rsp_tag_valid`` has no ready and must be taken in the cycle in which it appears.
+Request IDs are unique among the requests in flight on all four request ports.
+An ID may be used again once its completion has been performed and, for a
+CLOAD, its response has been sent. The scheduler sends the ID of every
+unpoisoned CLOAD on the response port exactly once, after the CLOAD's
+completion has transferred on its checked-request port. A CLOAD whose ID is
+never returned keeps its tracker credit until the next core reset, and the
+lanes stall once all credits are held. IDs of other requests may be sent too,
+and they return tag 0. The tag result on ``rsp_tag_valid`` has no ready and
+must be taken in the cycle in which it appears.
 
-1.3 Tag-table port
+5.3 Tag-table port
 ------------------
 
-Every fill is answered once on ``tt_rsp`` with its own ``tt_req_id``. Writebacks are
-posted. A bank whose fill is not answered, or whose writeback is not accepted,
-stalls, and so does a FLUSH or MBIST that waits for it. The scheduler may hold
-``chkN_ready`` and ``tt_req_ready`` low for as long as it needs.
+Every fill is answered once on ``tt_rsp`` with its own ``tt_req_id``. Writebacks
+are posted. A bank whose fill is not answered, or whose writeback is not
+accepted, stalls, and so does a FLUSH or MBIST that waits for it. The scheduler
+may hold ``chkN_ready`` and ``tt_req_ready`` low for as long as it needs.
 
-1.4 Reset of the block alone
-----------------------------
+6 Reset
+=======
 
-A core reset of Dundeen-CBC alone does not reset the scheduler or the front end.
-Completions that the scheduler took before the reset are valid and are performed.
-Offers that it had not taken are withdrawn without a transfer and must be
-forgotten. Fills that were outstanding may still be answered, and the block drops
-them by their epoch bit. The epoch is one bit, so a fill must be answered before
-the second core reset after it was requested; a fill held across two resets would
-be taken as current. Responses for CLOADs issued before the reset return tag 0.
-Requests that the block had accepted but not completed are lost, and the front end
-must treat them as failed. A TAP reset changes nothing on these ports.
+The block has two resets, both active low. The core reset ``rst_n`` may come
+from any reset tree of the chip, since it is synchronized inside by
+``cbc_reset_sync`` and timed only to that synchronizer. It must be held low for
+at least four cycles of a running ``clk``, because the core's flip-flops have
+synchronous resets. The ready outputs stay low after the release while the
+banks clear their directories, for the time given in the interface document
+(*Dundeen-CBC interface*, Section 11). In every bench run of run 8, on the RTL
+and on the final netlist, they rose again 132 cycles after the release.
 
-2 Rebuilding the tag table
+The TAP reset ``trst_n`` acts at once, without ``tck``. It must be asserted at
+power-up, so that the TAP, its instruction register and the MBIST start level
+are known while ``tck`` is parked. In the functional mode ``test_mode`` and
+``scan_en`` must be held at 0. With ``test_mode`` at 1 the TAP is held in reset.
+
+A core reset of Dundeen-CBC alone does not reset the scheduler or the front
+end. Completions that the scheduler took before the reset are valid and are
+performed. Offers that it had not taken are withdrawn without a transfer and
+must be forgotten. Fills that were outstanding may still be answered, and the
+block drops them by their epoch bit. The epoch is one bit, so a fill must be
+answered before the second core reset after it was requested, because a fill
+held across two resets would be taken as current. Responses for CLOADs issued
+before the reset return tag 0. Requests that the block had accepted but not
+completed are lost, and the front end must treat them as failed. A TAP reset
+changes nothing on these ports.
+
+7 Rebuilding the tag table
 ==========================
 
-A core reset loses the dirty tag words of the cache, so the tag table in memory may
-still hold a tag for a granule that has since been overwritten. The block therefore
-comes out of reset with the tagged window closed. While it is closed, every CLOAD
-returns tag 0, every STORE with a store-tag flag is poisoned, and the tag table is
-ordinary memory that ordinary requests may read and write.
+A core reset loses the dirty tag words of the cache, so the tag table in memory
+may still hold a tag for a granule that has since been overwritten. The block
+therefore comes out of reset with the tagged window closed. While it is closed,
+every CLOAD returns tag 0, every STORE with a store-tag flag is poisoned, and
+the tag table is ordinary memory that ordinary requests may read and write.
 
 System software reopens the window in these steps:
 
-1. Wait for ``reqN_ready`` to rise after the reset, and for the scheduler to have
-   performed every writeback and store that the block sent before the reset. A
-   writeback that lands after the rebuild would restore the tag of a granule that
-   a store cleared while the window was closed.
-2. Rebuild the tag table with ordinary STOREs, so that no granule holds a tag that
-   software cannot vouch for.
+1. Wait for ``reqN_ready`` to rise after the reset, and for the scheduler to
+   have performed every writeback and store that the block sent before the
+   reset. A writeback that lands after the rebuild would restore the tag of a
+   granule that a store cleared while the window was closed.
+2. Rebuild the tag table with ordinary STOREs, so that no granule holds a tag
+   that software cannot vouch for.
 3. Make sure that those writes have reached memory. The block orders a CFG only
-   against requests leaving the block, and the scheduler keeps no order between a
-   checked-request port and the tag-table port, so a fill could otherwise read a
-   word before its rebuild.
-4. Write TT_BASE and WINDOW once each, in either order. The window opens when both
-   have been written.
+   against requests leaving the block, and the scheduler keeps no order between
+   a checked-request port and the tag-table port, so a fill could otherwise
+   read a word before its rebuild.
+4. Write TT_BASE and WINDOW once each, in either order. The window opens when
+   both have been written.
 
-Each of the two registers is accepted once until the next core reset or the end of
-MBIST, and a further write is poisoned FORMAT. Moving the window therefore takes a
-core reset or an MBIST run followed by a rebuild.
+Each of the two registers is accepted once until the next core reset or the end
+of MBIST, and a further write is poisoned FORMAT. Moving the window therefore
+takes a core reset or an MBIST run followed by a rebuild.
 
 MBIST ends in the same state with the window closed. Its flush writes back every
-dirty word except those of sets with a parity error, so if ``err_parity`` was 0 the
-table is complete and software only needs steps 3 and 4. If a parity error was
-seen, the lost words cannot be located, and the table is rebuilt as after a core
-reset.
+dirty word except those of sets with a parity error, so if ``err_parity`` was 0
+the table is complete and software only needs steps 3 and 4. If a parity error
+was seen, the lost words cannot be located, and the table is rebuilt as after a
+core reset.
 
-3 Pin plan
-==========
+8 Supply
+========
 
-The pins are placed by data flow. The request ports face the front end across the
-die, the scheduler is adjacent to the south edge, and the clock arrives at the end
-of the controller's clock spine. The groups are given in the following table, with
-x measured from the west edge of the block.
+8.1 Bump map
+------------
 
-=========== ================================ ====== ==========================================
-Edge        Group                            Pins   Position
-=========== ================================ ====== ==========================================
-North       req0 with req0_ready             204    First quarter from the west, x 0 to 45 um
-North       req1 with req1_ready             204    Second quarter, x 45 to 90 um
-North       req2 with req2_ready             204    Third quarter, x 90 to 135 um
-North       req3 with req3_ready             204    Fourth quarter, x 135 to 180 um
-South       chk0 to chk3, 75 pins each       300    Each under the column of its bank
-South       tt_req and tt_rsp                191    Centre, between banks 1 and 2
-South       rsp, rsp_tag and err_parity      21     Centre, beside the tag-table group
-South       clk, rst_n                       2      Within 10 um of the southeast corner
-East        tck, tms, tdi, trst_n, tdo       5      Northern part, near the TAP
-East        test_mode, scan_en, scan_in,     18     Along the rest of the edge
-            scan_out
-=========== ================================ ====== ==========================================
-
-The north and south pins are placed on M5 and the east pins on M4. A quarter of the
-north edge is 45 um wide and holds about 937 M5 tracks at the 48 nm pitch, which
-gives a request port one pin every four or five tracks. The south edge holds 514
-pins on the same 3,750 tracks. Each bank's 75 pins need 3.6 um at the minimum pitch
-and are spread under its 16.72 um column.
-
-4 Bump map
-==========
-
-The block uses the bumps of the chip's bump map that lie over it. The rule and its
-derivation are given in the specification (*Dundeen-CBC specification*, Section
-14.2). The outline from the trial synthesis is a die of 209.57 x 124.20 um, with
-its centre at (104.79, 62.10) um, and the bumps over it are those of the following
-table, each a 16 um square pad, with the pad extent given in um. Rows 75 um above
-and below the centre and columns 125 um either side of it fall outside the die.
+The block takes its supply from the bumps of the chip's bump map that lie over
+it. The chip places the block with its centre midway between two bump columns
+and two bump rows of the 50 um grid, and the bump 25 um left of and below the
+centre is VDD, with the nets alternating along every row and column
+(*Dundeen-CBC specification*, Section 14.2). The die centre is at
+(104.787, 62.100) um. The eight bumps of the following table lie over the
+die, each a 16 um square pad wholly over it. The next rows and columns out fall
+off the die.
 
 ====== ======== ======== ====== ================ ================
-Bump   x (um)   y (um)   Net    Pad x            Pad y
+Bump   x (um)   y (um)   Net    Pad x (um)       Pad y (um)
 ====== ======== ======== ====== ================ ================
 1      29.79    37.10    VSS    21.79 to 37.79   29.10 to 45.10
 2      79.79    37.10    VDD    71.79 to 87.79   29.10 to 45.10
@@ -143,8 +266,216 @@ Bump   x (um)   y (um)   Net    Pad x            Pad y
 8      179.79   87.10    VSS    171.79 to 187.79 79.10 to 95.10
 ====== ======== ======== ====== ================ ================
 
-Each bump feeds the M9 straps of its net under the part of its pad over the die.
-The feed points are listed by ``make power-sources`` (``scripts/bump_sources.py``)
-from the power grid and stand in the sign-off configuration. The outline follows
-synthesis until the RTL is frozen, and the table and the feed points are then made
-again by the same rule.
+8.2 Feed points
+---------------
+
+Each bump feeds the M9 straps of its net under its pad. The feed points are
+listed by ``make power-sources`` (``scripts/bump_sources.py``) and stand in the
+sign-off configuration, where IR analysis holds them at the ideal supply. The
+script gives the same 45 points for each net on the final database of round 5
+as the configuration holds. They lie on the straps of the following table, five
+to a strap, at y = 30.7, 33.9, 37.1, 40.3 and 43.5 um under the lower row and at
+y = 80.7, 83.9, 87.1, 90.3 and 93.5 um under the upper row.
+
+====== ====== =========================== ======
+Bump   Net    M9 straps, x (um)           Points
+====== ====== =========================== ======
+1      VSS    27.080, 35.080              10
+2      VDD    71.834, 79.080, 87.034      15
+3      VSS    123.080, 131.080            10
+4      VDD    175.080, 183.080            10
+5      VDD    23.080, 31.080              10
+6      VSS    75.080, 83.080              10
+7      VDD    127.080, 135.080            10
+8      VSS    171.834, 179.080, 187.034   15
+====== ====== =========================== ======
+
+8.3 Power
+---------
+
+The power of the block under the power virus is given in the following table.
+Run 8 computed it at TT, 0.7 V, from the activity of the bench run
+``test=workload`` between 2,853.05 and 5,682.05 ns (3,000 cycles), in which all
+four lanes offer clearing stores to four different banks every cycle while a
+fill and a writeback run. The stores reached 1.553 per cycle. The macros have no
+characterized power. Their share rests on the specification's estimates of
+2.0 mW for each fakeram_256x64 and 1.2 mW for each fakeram7_128x64, and the
+whole figure is an estimate.
+
+=============================== ===========
+Group                           Power (mW)
+=============================== ===========
+Clock network                   5.23
+Sequential cells                8.83
+Combinational cells             9.55
+Macros                          13.01
+Total                           36.62
+=============================== ===========
+
+Leakage is 0.09 mW of the total. At 0.7 V the total is about 52 mA on each
+rail. Run 8 measured power in the virus window only. The steady functional
+phase of the same run, four checked requests per cycle with one CLOAD among
+them, was not given a power figure, and none is stated here.
+
+8.4 IR drop
+-----------
+
+The static IR drop of run 8 at the virus power is given in the following table.
+It holds the supply ideal at the 45 feed points of each net. The drop of the
+bumps, the package and the chip's own grid adds to it. The limit is 3% of the
+supply at 1.25 times the virus power, which is 2.4% at the power itself, since
+static drop is linear in current. The maps of both rails are in
+doc/figures/ir_vdd.png and doc/figures/ir_vss.png.
+
+===== ========= ========= ========================= ================================
+Rail  Drop (mV) Drop (%)  At 1.25 times power (%)   Worst place
+===== ========= ========= ========================= ================================
+VDD   10.3      1.48      1.85                      clkbuf_leaf_132_clk_regs at
+                                                    (134.892, 6.750) um
+VSS   11.0      1.58      1.97                      clkbuf_macro_7 at
+                                                    (179.172, 42.660) um
+===== ========= ========= ========================= ================================
+
+The column at 1.25 times the power is scaled from the drop of run 8.
+
+9 Test access
+=============
+
+9.1 JTAG
+--------
+
+The block has its own IEEE 1149.1 TAP with a 4-bit instruction register and no
+boundary-scan register, so boundary scan of the chip's pins needs a TAP of the
+chip's own. Its instructions are given in the following table, and the bits of each
+register are specified in the interface document (*Dundeen-CBC interface*,
+Section 10).
+
+======= ============== ========= ===============================================
+IR code Instruction    DR bits   Use
+======= ============== ========= ===============================================
+0x1     IDCODE         32        Reads 32'h0CBC0001, selected after any TAP reset
+0x8     MBIST_CTRL     1         Start level of MBIST, read back at capture
+0x9     MBIST_STATUS   9         Bit 0 done, bits 8:1 fail bits of the macros
+0xF     BYPASS         1         Also selected by every other code
+======= ============== ========= ===============================================
+
+The instruction register captures 4'b0001. Every copy returns the same
+IDCODE, and the position in the chain tells the channels apart. ``tdo`` changes
+on the falling edge of ``tck`` and is driven to 0 outside Shift-IR and
+Shift-DR. It is never left floating and cannot share a wire with another TAP.
+``tck`` is timed at 20 ns (50 MHz).
+
+9.2 MBIST
+---------
+
+MBIST tests all eight macros in parallel with March C- at the core clock. The
+block must be in the functional mode (``test_mode`` and ``scan_en`` at 0) with
+``clk`` running. A rise of the start level stops the request ports, drains the
+block, flushes the cache and runs the test. The block then sets done with one
+fail bit for each macro and returns to traffic with the window closed (Section
+7). From Run-Test/Idle the procedure takes the steps of the following table,
+each ending in Run-Test/Idle.
+
+==== =================================== ====== =======================================
+Step TAP operation                       TCK    Note
+==== =================================== ====== =======================================
+1    IR scan of 0x8 (MBIST_CTRL)         10
+2    DR scan of 1                        6      The start rises at Update-DR, the
+                                                fifth TCK of the scan
+3    IR scan of 0x9 (MBIST_STATUS)       10
+4    Wait in Run-Test/Idle               136    At least, for an idle block
+5    DR scan of 9 bits                   14     Done must read 1. Otherwise repeat
+                                                this step.
+6    IR scan of 0x8 (MBIST_CTRL)         10
+7    DR scan of 0                        6      Done falls, ready for the next run
+==== =================================== ====== =======================================
+
+On an idle block with a clean cache the procedure takes 192 TCK cycles at
+20 ns with ``clk`` at 943 ps, and done reads 1 at the Capture-DR of step 5.
+
+The length was derived from the RTL and the bench together. The core takes
+3,083 cycles from the synchronized start to done. Of these, 2,560 are the March
+C- itself, because ``cbc_mbist`` runs the six elements up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0) and up(r0) over 256 addresses at one
+operation a cycle, since the macros are single-port. A further 512 are the
+flush walker of ``cbc_bank``, four cycles for each of the 128 sets when no word
+is dirty. The remaining 11, counted in the bench, are the start synchronizer
+and the handshakes between ``cbc_mbist`` and ``cbc_config``. The 3,083 cycles
+take 2,907 ns, or 145.4 TCK cycles, and done then passes the two ``tck``
+flip-flops of ``cbc_sync``. The Capture-DR that reads done must
+therefore come at least 148 TCK cycles after the Update-DR of step 2, and step
+4 as given leaves two cycles of margin on that. For other clock periods, step 4
+is the time of 3,083 core cycles in TCK cycles, rounded up, less 10 cycles.
+
+The figures were checked in the bench's ``test=mbist``, run on the RTL with a
+monitor of the TAP, ``cbc_config`` and ``cbc_mbist`` states added (Verilator,
+seed 1, with the same bench output as run 8). On the idle block, done reached
+the ``tck`` domain 147 TCK cycles after the start rose in both runs of the
+test. The core took 3,083 cycles from start to done in the run with a clean
+cache, and 3,085 in the run that flushed one dirty word and skipped one
+corrupt set.
+
+The length grows with the work that MBIST waits for. Every request already
+accepted must leave through its checked-request port, and every dirty word is
+written back through the tag-table port before the test. Both wait on the
+scheduler's ready. In the bench's run during traffic, done reached the ``tck``
+domain 151 TCK cycles after the start. Step 5 is therefore repeated until done
+reads 1.
+
+9.3 Scan
+--------
+
+Scan is full, in eight chains stitched by location after placement. Their
+lengths in the final database are given in the following table, from
+``scripts/check_scan.py`` on build/eco5, which traced the chains through the
+database and passed. The polarity is that of ``scan_out`` against the bit
+shifted in. Chain 7 holds 1,169 flip-flops on ``clk``, a lockup latch on
+``clk`` (DLLx1) and then the 48 scanned flip-flops of the TAP on ``tck``.
+
+======== =========== ========== ==========
+Chain    Flip-flops  Clocks     scan_out
+======== =========== ========== ==========
+0 to 3   1,218 each  clk        true
+4 to 6   1,217 each  clk        inverted
+7        1,217       clk, tck   inverted
+======== =========== ========== ==========
+
+The chains hold 9,740 flip-flops. The 24 flip-flops off the chains are the two
+of the reset synchronizer and the 22 asynchronously reset registers of the TAP.
+A load or unload takes 1,218 shift cycles, which is 12.18 us at 100 MHz.
+
+The tester drives the protocol below:
+
+* ``test_mode`` is 1 for the whole scan test, shift and capture. It bypasses the
+  reset synchronizer, so that ``rst_n`` drives the core reset directly as a
+  clocked input, and holds the TAP's asynchronously reset registers in reset,
+  so that ``trst_n``, ``tms`` and ``tdi`` have no effect.
+* ``scan_en`` is 1 while shifting and 0 for capture. It is also the test enable
+  of every clock gate, which lets all gated clocks run during shift.
+* ``clk`` and ``tck`` are driven at 10 ns and in phase, because chain 7 passes
+  from the ``clk`` domain into the ``tck`` flip-flops through its lockup latch.
+* Inputs and outputs have 2.5 ns of the period after the mean clock arrival
+  (Section 4).
+
+Outside scan each ``scan_out`` carries the last flip-flop of its chain and
+toggles with traffic, and the chip must ignore it. A shift simulation of the
+final netlist (``scripts/scan_shift.py``) shifted a pattern of 96 bits through
+every chain with ``rst_n`` held at 1 and passed on build/eco5. The project has
+no ATPG patterns, and capture is timed only in the shift mode at 10 ns.
+
+10 Hand-off views
+=================
+
+The chip receives the views of the following list, which ``make handoff``
+writes into handoff/ from the final database. Their figures will be stated with
+the run that makes them.
+
+* LEF abstract of the block, with its outline and the pins of Section 2.
+* Liberty timing models at SS, TT and FF.
+* SDC of each mode (func, mbist and shift), each standing alone, with the
+  clocks, case analysis and port budgets of Sections 3 and 4.
+* GDS of the layout.
+* Verilog netlist, with the scan chains and the ECO cells.
+* SPEF of the routed parasitics.
+
+The IR-drop maps of the virus run (Section 8.4) go with them.

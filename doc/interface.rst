@@ -64,7 +64,10 @@ scan_in        in    8     clk       25%           Scan chain inputs
 scan_out       out   8     clk       25%           Scan chain outputs. Chain 7 ends in the tck domain behind a lockup latch.
 ============== ===== ===== ========= ============= ==========================================================
 
-The RTL ties ``scan_out`` to 0, and the chains are stitched after placement. The
+The RTL ties ``scan_out`` to 0, and the chains are stitched after placement. In
+the final netlist each ``scan_out`` carries the last flip-flop of its chain in
+every mode, so a bench on that netlist compares it only in scan. The chains and
+their polarity are given in *Dundeen-CBC integration notes*, Section 9.3. The
 budgets of ``rst_n`` and ``trst_n`` are bounds on an asynchronous input. The
 request ready output takes the 470 ps of its inputs, because the front end is
 across the die.
@@ -371,6 +374,11 @@ it.
 ``trst_n`` acts at once, without ``tck``. It must be released within the 25% budget
 of the test pins, and the TAP follows ``tms`` from the first rising edge of ``tck``
 after the release.
+
+While ``test_mode`` is 1, the reset synchronizer is bypassed and ``rst_n`` drives
+the core's synchronous reset directly, without the delay of the two synchronizer
+stages. The TAP is held in reset, so ``tdo`` is 0 and ``trst_n``, ``tms`` and
+``tdi`` have no effect.
 
 12 Collisions and resets
 ========================
