@@ -89,15 +89,25 @@ $(HANDOFF_OUT)/$(FLOW_TOP)_%.sdc: constraints/%.sdc flow/handoff_sdc.tcl \
 # Timing models
 # ----------------------------------------------------------------------------
 
-# Written from the hand-off SDC of func, which gives the clock ports no
-# driving cell, since write_timing_model would count it into every arc.
+# The arcs of each port come from the flat analysis under the hand-off SDC of
+# func, derates included, so the chip times the model without a derate.
+# flow/handoff_model.py writes the Liberty and takes out the input driver's
+# delay as the chip computes it.
+HANDOFF_ARCS = $(HANDOFF_OUT)/model/arcs_$(1).txt
+
 define handoff_model
-$(HANDOFF_OUT)/$(FLOW_TOP)_$(1).lib: flow/handoff_model.tcl flow/handoff_load.tcl flow/handoff_slacks.tcl \
-                                     $(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc $(HANDOFF_DB) $(call HANDOFF_SPEF,$(1)) \
-                                     $(call handoff_libs,$(1))
-	$$(call logged,$(HANDOFF_OUT)/model_$(1).log,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$(1) \
+$(call HANDOFF_ARCS,$(1)): flow/handoff_model.tcl flow/handoff_load.tcl flow/handoff_slacks.tcl \
+                           $(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc $(HANDOFF_DB) $(call HANDOFF_SPEF,$(1)) \
+                           $(call handoff_libs,$(1))
+	@mkdir -p $$(@D)
+	$$(call logged,$(HANDOFF_OUT)/model/arcs_$(1).log,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_CORNER=$(1) \
 	  HANDOFF_LIBS='$(call handoff_libs,$(1))' HANDOFF_SPEF=$(call HANDOFF_SPEF,$(1)) \
-	  HANDOFF_SDC=$(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc HANDOFF_LIB=$$@ $(OPENROAD) flow/handoff_model.tcl)
+	  HANDOFF_SDC=$(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc HANDOFF_ARCS=$$@ $(OPENROAD) flow/handoff_model.tcl)
+
+$(HANDOFF_OUT)/$(FLOW_TOP)_$(1).lib: flow/handoff_model.py $(call HANDOFF_ARCS,$(1)) \
+                                     $(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc $(call HANDOFF_BUFFER_LIB,$(1))
+	python3 flow/handoff_model.py $(1) $(call HANDOFF_ARCS,$(1)) $(HANDOFF_OUT)/$(FLOW_TOP)_func.sdc \
+	  $(call HANDOFF_BUFFER_LIB,$(1)) $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 

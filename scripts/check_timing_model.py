@@ -87,9 +87,11 @@ def write_wrapper(ports, path):
 # Model session
 # ----------------------------------------------------------------------------
 
-# The SDC is read as the chip reads it, so its derates reach the model's arcs.
-# The model already holds the case analysis of the mode, and the wrapper has
-# no inner pin to hold, so a case analysis that matches nothing is skipped.
+# The SDC is read as the chip reads it. The model's arcs already hold its
+# derates, so the block instance is timed without one, as the model's comment
+# requires. The model already holds the case analysis of the mode, and the
+# wrapper has no inner pin to hold, so a case analysis that matches nothing is
+# skipped.
 SESSION = """\
 foreach lib {{{libraries}}} {{ read_liberty $lib }}
 read_liberty {model}
@@ -104,6 +106,10 @@ proc set_case_analysis {{value objects}} {{
 set corner {corner}
 set ::clock_tree_built 1
 source {sdc}
+foreach side {{-early -late}} {{
+  set_timing_derate $side 1.0 -cell_delay [get_cells u_block]
+  set_timing_derate $side 1.0 -cell_check [get_cells u_block]
+}}
 source {slacks}
 write_port_slacks {out}
 puts "CHECK SESSION DONE"
