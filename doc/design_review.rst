@@ -167,9 +167,9 @@ The findings on budgets are given in the following table.
      - Trunk north on M7 in an east strip, then west on M6 in a channel where the
        straps are cut.
      - ``scripts/check_clock.py`` (insertion at most 350 ps, skew at most 80 ps,
-       every sink). On round 5's final database it fails both (361.7 ps and
-       89.6 ps, run r11_eco_route), and the trunk follows the global router onto
-       M4 and M5, so the fix is not in place
+       every sink). The trunk runs north on M7 and west on M6 since run
+       r13_clock. The M6 straps leave about 4.7 um between them, where the trunk
+       fits with its rule, so no strap is cut (finding C2)
    * - B4
      - With the first bump at (25, 25) um, the east column at x = 175 um overhung
        a 180 um outline by 3 um.
@@ -244,3 +244,139 @@ adopted are given in the following table.
      - The lane poisons with FORMAT every access that crosses a 64-byte line and
        every CLOAD that is not 16 bytes and aligned.
      - ``test=errors`` (line-crossing LOAD, CLOAD and STORE, misaligned CLOAD)
+
+3 Review of the implementation
+==============================
+
+The design as signed off by run 8 of the sign-off runs (round 5 of the routed
+ECO) was read against the requirement, the plan and the run records. The
+findings, their fixes and the runs that show the fixes are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Clock insertion and skew missed their targets after routing (361.7 ps and
+       89.6 ps at SS on round 5), although the tree stage's own estimate had met
+       them (345.6 ps and 53.6 ps). Routing added 16 ps of insertion and 36 ps of
+       skew, because the tree was judged on placement parasitics alone with no
+       margin for routing.
+     - medium
+     - The global routing stage writes its parasitics to a SPEF, and
+       ``scripts/check_clock.py`` judges the tree there as well as at the tree
+       stage. The tree of Section 13 of the specification met 327.8 ps and
+       35.3 ps at global routing, and 327.9 ps and 47.3 ps after detailed
+       routing with the flow's extraction.
+     - Run r13_clock, ``check_clock.py`` on build/flow2/grt and build/flow2/route
+   * - C2
+     - The clock structure of the plan was not built. The trunk followed the
+       global router on M4 and M5, the tree was the tree builder's clustering,
+       the macro clock pins were hung on the finished tree by a cost heuristic
+       (272.1 ps to 361.7 ps), and one leaf served two groups 30 um apart.
+     - medium
+     - ``flow/cts.tcl`` builds the tree from the floorplan: a trunk of two
+       BUFx24 on M7 and M6 with twice the width and spacing, two roots, quadrant
+       buffers, register taps, leaves of at most 32 registers within 24 um that
+       never cross a macro column, and the macro clock pins as sinks balanced
+       with every other branch entry. The M6 straps leave room for the trunk, so
+       none is cut.
+     - Run r13_clock (macros 296.9 ps to 315.6 ps at SS after routing, trunk
+       guides on M7 and M6), ``make clock-picture``
+   * - C3
+     - ``make signoff`` from a clean checkout judged build/flow/final, the routed
+       database with Vt swaps alone, which fails (run 1: setup -64.1 ps, hold
+       -24.7 ps at FF, 193 slew pins). The database that passed was round 5 of
+       ECO rounds run one at a time with make -o, each planned on a sign-off
+       run's SPEF, and make results took more than eight hours.
+     - high
+     - The routed ECO is the stage eco_route of the default chain. Each round
+       extracts the database, times every mode at SS and FF, stops when setup at
+       SS and hold at both corners are at least 2 ps with no slew or capacitance
+       miss, and otherwise plans, edits and routes again. It fails when nothing
+       is left to plan or after five rounds of edits. make signoff builds the
+       chain, judges its final database and runs the own checks.
+     - Run r12_flow, sections 5 and 6
+   * - C4
+     - The flow read -4.2 ps of setup and +12.7 ps of hold after the tree, and
+       -35.6 ps and +15.0 ps at global routing, in func with both corners in one
+       session and the SDC read before the parasitics. Sign-off read -64.1 ps and
+       -24.7 ps at FF on the routed database, and its hold miss (scan_in[0] to
+       u_bank3.out_slot[1][9]_reg/SI) showed in no flow report.
+     - medium
+     - Every mode is timed at one corner a session, with the parasitics read
+       before the SDC, after the tree, after global routing, in each ECO round
+       and on the final database. Routed databases are extracted as sign-off
+       extracts them (OpenRCX, the kit's rules, sign-off's via resistances), and
+       the ECO plans on that extraction.
+     - Run r12_flow, section 3: every figure of round 5's final database within
+       0.01 ps of sign-off run 8
+   * - C5
+     - Every routed ECO round rerouted the whole die, 40 to 52 minutes. The
+       router's first pass visits every part of the die, and its second does so
+       again while a marker is left. Read back, its own database gives 441
+       metal-spacing markers on M1 and M2 of an unchanged layout that neither its
+       last pass nor sign-off's checker reports, and no small case shows them.
+       Vt swaps lost their nets' wires in the incremental global route, and each
+       round rerouted every earlier round's buffers.
+     - medium
+     - Vt swaps are made after the incremental global route and keep their
+       wires. A round of Vt swaps alone is not routed, and only the round's own
+       new and resized cells are routed again. The cause of the read-back
+       markers is not found, so a rerouting round still costs two passes over
+       the die. A router crash met while holding untouched nets as special wires
+       is kept as a test case.
+     - Run r12_flow, section 4; tests/cases/router_special_nets.tcl
+   * - C6
+     - Stages restarted by file dates and a settings file. A checkout or a
+       touch of a script redid its stage and all after it, and a database copied
+       in with an old date went unnoticed.
+     - low
+     - Each stage's key file holds its settings, the thread count and the hashes
+       of its scripts and input files. It is rewritten only when they differ and
+       is the stage's one prerequisite. make -n names the keys that would change.
+     - Run r12_flow, section 2
+   * - V1
+     - The power virus of ``test=workload`` reached 1.553 clearing stores per
+       cycle (run 8), because every store of lane 0 missed and bank 0 waited for
+       its fills, against two per cycle that four lanes reach when each clearing
+       write holds its bank for two cycles. The IR drop was judged at 36.62 mW,
+       below the heaviest load that the virus description allows.
+     - medium
+     - The virus keeps two lines resident in each bank so that the stores hit,
+       and every 256th store of lane 0 misses with a dirty victim, so a fill and
+       a writeback still run. It reaches 1.985 stores per cycle and 40.39 mW, and
+       the run fails if the window holds no fill or no writeback. The steady
+       state of the workload (42.22 mW) lies within the factor of 1.25 of the new
+       virus power.
+     - Run p01_virus (six loads on round 5's database, IR 1.49% on VDD and 1.60%
+       on VSS), ``test=workload``
+   * - H1
+     - The constraints take every port budget from ``at_mean_arrival``, which
+       they source from the sign-off tool's installation. The chip has no such
+       file, and with the block's timing model in a wrapper the SDC took the
+       model's clock pin as the reference register (17.8 ps instead of about
+       303 ps at SS), so ``req0_valid`` showed 407.4 ps of setup slack instead of
+       79.8 ps.
+     - medium
+     - ``make handoff`` writes a self-contained SDC for each mode, with the early
+       and late arrivals of the reference register at SS, TT and FF as numbers
+       and no driving cell on the clock ports. The constraints stay as sign-off
+       reads them.
+     - Run h01_handoff (flat port slacks under the hand-off SDC equal the
+       reference-register form to 0.001 ps at SS and FF), ``rebuilt``
+   * - H2
+     - No make target built a hand-off view: no abstract, no timing model and no
+       stand-alone SDC, so the chip could not place, time or constrain the block.
+     - medium
+     - ``make handoff`` builds the GDS, the LEF abstract (M1 to M7 obstructed,
+       M8 and M9 supply straps as pins), timing models of func at SS, TT and FF,
+       both netlists, SPEF at each corner and the SDC of each mode. The abstract,
+       models and SDC are committed in handoff/ and listed under ``[[rebuilt]]``.
+     - Run h01_handoff, ``rebuilt`` (7 of 7), ``make check-timing-model``

@@ -444,8 +444,8 @@ and stitches the chains by location after placement with the project's own ODB
 script, because the stock scan insertion does not serve ASAP7. The scanned ``tck``
 registers end chain 7 behind a lockup latch. The reset synchronizers and the TAP's
 asynchronously reset registers are the only flip-flops off the chains. Clock gates
-are ``cbc_clock_gate`` instances in the RTL (ICGx2_ASAP7_75t_R), with the test
-enable on ``scan_en``. Shift runs at 100 MHz on both clocks.
+are ``cbc_clock_gate`` instances in the RTL (ICGx2_ASAP7_75t_R, swapped to its LVT
+twin by the tree stage), with the test enable on ``scan_en``. Shift runs at 100 MHz on both clocks.
 
 11.2 MBIST
 ----------
@@ -524,26 +524,51 @@ only and leaves room for buffers, clock tree and the macro halos.
 
 The clock enters at ``clk`` on the south edge, within 10 um of the southeast corner,
 where the controller's clock spine ends. The far corner of the block is about
-200 um away. A trunk with a non-default rule runs north on M7 in the east strip and
-then west on M6 to the centre of the die, in a channel where the M6 straps are cut.
-Because M7 is vertical in ASAP7, the westward leg uses M6. From the centre a balanced
-tree reaches about 7,000 flip-flops and the eight macros. The macro clock pins are
-joined to the register tree after it has been built. Clock buffers are LVT, because
-an RVT tree of this size would exceed the insertion limit. Insertion delay must stay
-at or under 350 ps and skew at or under 80 ps over every sink, macros included.
-Both are measured without derates, at each corner, by ``scripts/check_clock.py``,
-and the slow corner binds.
+200 um away. The tree is built by ``flow/cts.tcl`` from the placed registers, and
+every clock cell in it is LVT, because an RVT tree of this size would exceed the
+insertion limit. Insertion delay must stay at or under 350 ps and skew at or under
+80 ps over every sink, macros included. Both are measured without derates, at each
+corner, by ``scripts/check_clock.py``, and the slow corner binds.
 
-The tree builder treats the 59 clock gates as macros and gives them a tree of their
-own, then pads the register tree with delay buffers to match the gated branches.
-Registers are clustered 30 to a leaf within 60 um, and clock gates ten to a group
-within 120 um, which keeps the gated branches one level shorter than the stock
-setting. The tree builder's own repeaters on the clock nets are swapped for LVT
-cells. The eight macros' clock pins are taken off the clock net before the tree is
-built. Each then gets a BUFx8 beside its pin, driven from the output of an ungated
-clock buffer, chosen so that the macro's arrival comes nearest the registers' mean.
-A macro must never be clocked from behind a clock gate, because its clock would stop
-with that gate's registers.
+The levels of the tree are given in the following table, from the pin to the
+registers.
+
+=================  ==============  ==================================================
+Level              Cell            Placement and load
+=================  ==============  ==================================================
+Trunk              2 x BUFx24      one beside the pin, one halfway along the run
+Root               2 x BUFx24      at the centroid of the quadrant buffers, one
+                                   for the clock gates and macros, one for the
+                                   free registers
+Quadrant           BUFx24          per quadrant: one for the register taps and one
+                                   for each group of at most 14 clock gates and
+                                   macro buffers
+Register tap       BUFx16f         at the centroid of at most 10 leaves
+Clock gate         ICGx2 (LVT)     as placed; a BUFx16f beside it drives its leaves
+Leaf               BUFx12          at the centroid of at most 32 registers within
+                                   24 um, never across a macro
+Macro buffer       BUFx8           beside each macro's clock pin
+=================  ==============  ==================================================
+
+The trunk runs north on M7 in the east strip and then west on M6 to the root. The
+quadrants are cut at the middle of the die and at y = 88 um, between the bank rows
+and the lane rows. The trunk, root and quadrant nets carry a non-default rule of
+twice the width and spacing on M4 to M7, and the global router keeps them on M6
+and M7 (``flow/clock_layers.tcl``). The M6 straps, 0.288 um wide at a 5.4 um
+pitch, leave about 4.7 um between straps, where the trunk fits with its spacing, so
+no strap is cut for it.
+
+The clock gates and the macros hang on the early root, because a gated branch
+has the gate and the buffer beside it below its quadrant buffer. The free
+registers hang on the second root. Every branch entry (a register tap, a clock
+gate or a macro buffer) is then balanced at the tree stage: an entry whose mean
+sink arrival is more than 15 ps ahead of the latest entry's gets a BUFx2 delay
+cell in front of it, one per round, for at most six rounds. The eight macro clock
+pins are sinks of this distribution from the start, so their latency is matched
+by the same balance as every register's. A macro must never be clocked from
+behind a clock gate, because its clock would stop with that gate's registers.
+
+The tree builder of the flow builds only the tree of ``tck``.
 
 14 Power grid and bump map
 ==========================

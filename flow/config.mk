@@ -81,18 +81,37 @@ SETUP_REPAIR_TNS   ?= 0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# LVT clock cells: the root, the tree, and the buffer that joins each macro's
-# clock pin to the register tree.
-CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
-CTS_BUFFERS      ?= BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-CTS_MACRO_BUFFER ?= BUFx8_ASAP7_75t_L
-# Registers per leaf buffer and the leaf cluster's diameter in um
-CTS_CLUSTER_SIZE     ?= 30
-CTS_CLUSTER_DIAMETER ?= 60
-# The tree builder takes the clock gates for macros and gives them a tree of
-# their own. Larger groups of gates make that tree shallower.
-CTS_GATE_CLUSTER_SIZE     ?= 10
-CTS_GATE_CLUSTER_DIAMETER ?= 120
+# LVT clock cells: trunk, root and quadrant buffers, register taps, the
+# buffers beside the clock gates, leaves, macro buffers and delay cells. The
+# clock gates become LVT too. CTS_BUFFERS serve the tree builder for tck.
+CTS_TRUNK_BUFFER      ?= BUFx24_ASAP7_75t_L
+CTS_ROOT_BUFFER       ?= BUFx24_ASAP7_75t_L
+CTS_QUADRANT_BUFFER   ?= BUFx24_ASAP7_75t_L
+CTS_TAP_BUFFER        ?= BUFx16f_ASAP7_75t_L
+CTS_GATE_DRIVE_BUFFER ?= BUFx16f_ASAP7_75t_L
+CTS_LEAF_BUFFER       ?= BUFx12_ASAP7_75t_L
+CTS_MACRO_BUFFER      ?= BUFx8_ASAP7_75t_L
+CTS_DELAY_BUFFER      ?= BUFx2_ASAP7_75t_L
+CTS_GATE_CELL         ?= ICGx2_ASAP7_75t_L
+CTS_BUFFERS           ?= BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# Layers of the trunk, root and quadrant nets at global routing
+CLOCK_TRUNK_LAYERS    ?= M6-M7
+# y in um of the line between the bank rows and the lane rows, which splits
+# the die into quadrants with the middle column
+CTS_ROW_SPLIT         ?= 88
+# Registers per leaf at most, and the leaf's width and height at most in um
+CTS_CLUSTER_SIZE      ?= 32
+CTS_CLUSTER_DIAMETER  ?= 24
+# Leaves per register tap or mid buffer, and the group's span in um
+CTS_TAP_FANOUT        ?= 10
+CTS_TAP_SPAN          ?= 50
+# Leaves that a clock gate's buffer drives without mid buffers
+CTS_GATE_FANOUT       ?= 8
+# Clock gates and macro buffers per gate quadrant buffer
+CTS_GATE_TAP_FANOUT   ?= 14
+# Balance: rounds at most, and the lag in ps that earns a delay buffer
+CTS_BALANCE_ROUNDS    ?= 6
+CTS_BALANCE_STEP      ?= 15
 # Hold margin in ps over both corners, for the difference between the flow's
 # parasitics and sign-off's extraction.
 HOLD_SLACK_MARGIN   ?= 15
@@ -112,35 +131,62 @@ ROUTE_SETUP_MARGIN ?= 10
 ROUTE_REPAIR_TNS   ?= 100
 # Detailed routing passes at most
 ROUTE_ITERATIONS   ?= 64
-# Setup margin in ps of the repair on the routed database, against its extraction
-ECO_SETUP_MARGIN   ?= 5
-# Rounds of Vt swaps on the routed database at most
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# OpenRCX with the kit's rules at each corner, as sign-off extracts. ASAP7
+# has one rule set, so one extraction serves both corners.
+EXTRACT_RULES_SS ?= $(PLATFORM_DIR)/rcx_patterns.rules
+EXTRACT_RULES_FF ?= $(PLATFORM_DIR)/rcx_patterns.rules
+# Ohms per cut for each via layer, the values that sign-off sets
+EXTRACT_VIA_OHMS ?= V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# ----------------------------------------------------------------------------
+# Routed ECO
+# ----------------------------------------------------------------------------
+
+# Rounds of edits and incremental routing at most. The stage fails when the
+# targets are still missed after the last one.
+ECO_ROUTE_ROUNDS   ?= 5
+# Targets in ps on the flow's extraction, which equals sign-off's: setup at
+# SS and hold at SS and FF in func, mbist and shift, with no pin over its slew
+# or capacitance limit
+ECO_SETUP_TARGET   ?= 2
+ECO_HOLD_TARGET    ?= 2
+# Setup margin in ps of the edits on failing paths, and of the Vt swaps of
+# the eco stage. Paths within 10 ps of failing are taken, as in the fifth
+# round of the hand-run ECO.
+ECO_SETUP_MARGIN   ?= 10
+# Rounds of Vt swaps of the eco stage at most
 ECO_ROUNDS         ?= 6
-# The routed ECO works on a final database and on sign-off's extraction of
-# it (one SPEF for each corner), and is run into a build folder of its own
-# with FINAL_FROM = eco_route.
-ECO_BASE           ?= build/flow/final/$(FLOW_TOP).odb
-ECO_SPEF_DIR       ?= build/signoff/dundeen_cbc/parasitics
-# Hold margin in ps over both corners and the modes func and shift, the delay
-# in ps counted for each hold buffer, and the buffer
+# Hold margin in ps over both corners and every mode, the delay in ps counted
+# for each hold buffer, and the buffer
 ECO_HOLD_MARGIN    ?= 10
 ECO_HOLD_DELAY_PS  ?= 10
 ECO_HOLD_BUFFER    ?= BUFx2_ASAP7_75t_R
 # Buffer after a driver that has no larger drive, such as a flop, on a net over
 # its slew limit
 ECO_SLEW_BUFFER    ?= BUFx4f_ASAP7_75t_L
-# On a path that misses setup by less than ECO_SETUP_MARGIN, a load that its
-# wire delays by more than ECO_SETUP_WIRE_PS at SS gets a buffer of its own
-# beside its driver, which then drives the long wire with a fast edge. 0
-# leaves the edit out, as in rounds 1 and 2; round 4 sets it.
-ECO_SETUP_WIRE_PS  ?= 0
+# On a path within ECO_SETUP_MARGIN of failing, a load that its wire delays by
+# more than ECO_SETUP_WIRE_PS at SS gets a buffer of its own beside its
+# driver, which then drives the long wire with a fast edge. 0 leaves the edit
+# out.
+ECO_SETUP_WIRE_PS  ?= 8
 ECO_SETUP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
 # Clock slew in ps at SS above which a leaf driver moves to its registers.
-# Sign-off's limit is 60 ps at TT.
-ECO_CLOCK_SLEW_PS  ?= 70
+# Sign-off's limit is 60 ps at TT, and slews at SS came out only 7% above
+# those at TT on some leaf nets.
+ECO_CLOCK_SLEW_PS  ?= 62
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
 # Stage whose database is filled and written out as the final one: route,
 # eco or eco_route
-FINAL_FROM         ?= eco
+FINAL_FROM ?= eco_route
 # Fillers of each Vt, since a gap takes the implant of the cells beside it.
 # Decaps placed after routing can break spacing to the wires, and they do
 # nothing for static drop.

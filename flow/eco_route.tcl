@@ -1,12 +1,12 @@
 # ============================================================================
-# eco_route.tcl    plan of the routed ECO from sign-off's extraction
+# eco_route.tcl    plan of the routed ECO from the flow's extraction
 # ============================================================================
 
-# The plan is made on a final database (ECO_BASE) with the parasitics that
-# sign-off extracted from it (ECO_SPEF_DIR, one SPEF for each corner), so that
-# the slack it works on is sign-off's own within a few ps. It writes
-# plan_MODE.txt for the mode ECO_MODE, one edit a line, which
-# eco_route_apply.tcl carries out:
+# The plan is made on a routed database (ECO_BASE) with its extraction at
+# both corners (ECO_SPEF_DIR), which equals sign-off's, so that the slack it
+# works on is sign-off's own within 2 ps. It writes plan_MODE.txt for the
+# mode ECO_MODE into ECO_PLAN_DIR, one edit a line, which eco_route_apply.tcl
+# carries out:
 #   hold PIN COUNT        COUNT hold buffers in front of the endpoint PIN
 #   move INST X Y         a clock leaf driver to the middle of its registers
 #   size INST MASTER      a driver or path cell to a faster Vt or the next drive
@@ -25,13 +25,13 @@ set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 foreach corner {ss ff} {
   set spef $::env(ECO_SPEF_DIR)/[string toupper $corner].spef
-  if {![file exists $spef]} { error "no extraction at $spef: run signoff on $::env(ECO_BASE) first" }
+  if {![file exists $spef]} { error "no extraction at $spef" }
   read_spef -corner $corner $spef
 }
 read_sdc constraints/$mode.sdc
 
 set block [ord::get_db_block]
-set plan  [open $::env(FLOW_OUT)/eco_route/plan_$mode.txt w]
+set plan  [open $::env(ECO_PLAN_DIR)/plan_$mode.txt w]
 set margin $::env(ECO_HOLD_MARGIN)
 set delay  $::env(ECO_HOLD_DELAY_PS)
 set needs  {}
@@ -132,7 +132,7 @@ proc faster {master} {
 set sizes   {}
 set buffers {}
 set splits  {}
-set report $::env(FLOW_OUT)/eco_route/electrical.rpt
+set report $::env(ECO_PLAN_DIR)/electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set handle [open $report]
 while {[gets $handle line] >= 0} {

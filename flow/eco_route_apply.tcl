@@ -22,7 +22,7 @@ global_route -start_incremental
 # The plans of the modes, with the largest hold count for each endpoint
 set edits {}
 set holds {}
-foreach file [lsort [glob $::env(FLOW_OUT)/eco_route/plan_*.txt]] {
+foreach file [lsort [glob $::env(ECO_PLAN_DIR)/plan_*.txt]] {
   set handle [open $file]
   while {[gets $handle line] >= 0} {
     if {[lindex $line 0] eq "hold"} {
@@ -35,6 +35,10 @@ foreach file [lsort [glob $::env(FLOW_OUT)/eco_route/plan_*.txt]] {
   close $handle
 }
 dict for {name count} $holds { lappend edits [list hold $name $count] }
+
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set twins {}
 
 set index 0
 foreach line $edits {
@@ -51,12 +55,18 @@ foreach line $edits {
       }
     }
     size {
+      # A Vt twin has the same footprint and pins and keeps its wires, so it
+      # is swapped after the global router's incremental run, which would
+      # take the wires of every net on a swapped cell. Another drive, even of
+      # the same width, has other pins (BUFx4f and BUFx5).
       lassign $line kind name master
       set inst [$block findInst $name]
-      set width [[$inst getMaster] getWidth]
-      $inst swapMaster [[ord::get_db] findMaster $master]
-      # A Vt twin has the same footprint and pins, and keeps its wires.
-      if {[[$inst getMaster] getWidth] != $width} { lappend touched $name }
+      if {[regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
+        lappend twins $inst $master
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend touched $name
+      }
     }
     buffer {
       lassign $line kind name master
@@ -116,12 +126,10 @@ foreach line $edits {
   }
 }
 
-# insert_buffer appends a number of its own to each name.
+# New buffers, whatever number insert_buffer appended to their names. Those
+# of earlier rounds keep their wires.
 foreach inst [$block getInsts] {
-  if {[string match eco_hold_* [$inst getName]] || [string match eco_slew_* [$inst getName]]
-      || [string match eco_setup_* [$inst getName]]} {
-    lappend touched [$inst getName]
-  }
+  if {![dict exists $before [$inst getName]]} { lappend touched [$inst getName] }
 }
 
 # ----------------------------------------------------------------------------
@@ -150,7 +158,17 @@ foreach name $touched {
 }
 puts "ECO: [llength $touched] cells touched, $rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT)/eco_route/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-if {![design_is_routed]} { error "the design has unrouted nets" }
 
-write_db $::env(FLOW_OUT)/eco_route/$::env(FLOW_TOP).odb
+foreach {inst master} $twins {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+puts "ECO: [expr {[llength $twins] / 2}] cells swapped to a Vt twin"
+
+# The router's first two passes sweep the whole die whatever changed, so a
+# round of Vt swaps alone, which keeps every wire, is not routed at all.
+if {![design_is_routed]} {
+  detailed_route -output_drc $::env(ECO_OUT)/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  if {![design_is_routed]} { error "the design has unrouted nets" }
+}
+
+write_db $::env(ECO_OUT)/$::env(FLOW_TOP).odb

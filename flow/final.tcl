@@ -22,12 +22,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/$::env(FLOW_TOP).v
 
-# Parasitics and timing at both corners from the router's own extraction, as
-# the flow's last word before sign-off extracts afresh.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$::env(FLOW_TOP).spef
-read_spef $out/$::env(FLOW_TOP).spef
-source flow/summary.tcl
+# Extraction and timing follow in sessions of their own (extract.tcl and
+# corners.tcl), since extraction drops the router's patches from the wires
+# of the session that runs it.
+report_design_area
+source flow/vt_share.tcl

@@ -10,6 +10,7 @@ unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+source flow/clock_layers.tcl
 # Share of each layer's tracks held back from the global router for the
 # detailed router's pin access and vias.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
@@ -23,8 +24,10 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 # ----------------------------------------------------------------------------
 
 pin_access
+clock_trunk_route_begin
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $::env(FLOW_OUT)/grt/congestion.rpt
+clock_trunk_route_end
 
 estimate_parasitics -global_routing
 puts "GRT: before repair"
@@ -50,19 +53,15 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt/conge
 # Reports
 # ----------------------------------------------------------------------------
 
+# The parasitics go to a SPEF of their own, from which check_clock.py judges
+# the tree at global routing.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $::env(FLOW_OUT)/grt/$::env(FLOW_TOP).spef
 source flow/summary.tcl
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner ss -group_path_count 20 -format end
 report_checks -path_delay min -corner ff -group_path_count 10 -format end
 
-# Layers taken by the tree's root nets, which carry its non-default rule
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set layers {}
-  foreach guide [$net getGuides] { lappend layers [[$guide getLayer] getName] }
-  puts "GRT: root net [$net getName] on [lsort -unique $layers]"
-}
+report_clock_trunk_layers
 
 write_db $::env(FLOW_OUT)/grt/$::env(FLOW_TOP).odb

@@ -8,8 +8,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
-        check-clock check-scan-final scan-shift-final ir-picture signoff signoff-base eco-final eco-signoff \
-        eco2-final eco2-signoff eco3-final eco3-signoff eco4-final eco4-signoff eco5-final eco5-signoff test results
+        check-clock check-scan-final scan-shift-final ir-picture signoff test results
 
 # ----------------------------------------------------------------------------
 # Models
@@ -87,17 +86,25 @@ scan-shift-final: $(call STAGE_DB,final)
 # IR-drop pictures
 # ----------------------------------------------------------------------------
 
-# Drawn from the ir/ and placement/ folders of a finished sign-off run. The
-# supply is the nom_voltage of the typical libraries, at which sign-off
-# solves the grid.
+# Drawn from the ir/ and placement/ folders of a finished sign-off run, with a
+# table of the worst node in each 25 um square beside each picture. The
+# supply is the nom_voltage of the typical libraries, at which sign-off solves
+# the grid. With IR_FINAL set, the power and IR groups are first run on that
+# final folder, into IR_RUN.
 IR_RUN         ?= $(SIGNOFF_OUT)/$(FLOW_TOP)
+IR_FINAL       ?=
 IR_SUPPLY      ?= 0.7
 IR_PICTURE_VDD ?= doc/figures/ir_vdd.png
 IR_PICTURE_VSS ?= doc/figures/ir_vss.png
 
-ir-picture:
-	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VDD $(IR_PICTURE_VDD) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY)
-	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VSS $(IR_PICTURE_VSS) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY)
+ir-picture: views
+ifneq ($(IR_FINAL),)
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D final=$(IR_FINAL) --out $(IR_RUN) -j $(SIGNOFF_JOBS)
+endif
+	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VDD $(IR_PICTURE_VDD) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY) \
+	  --table $(IR_PICTURE_VDD:.png=.txt)
+	$(PYTHON_EXE) scripts/ir_picture.py $(IR_RUN) VSS $(IR_PICTURE_VSS) --config $(SIGNOFF_CONFIG) --supply $(IR_SUPPLY) \
+	  --table $(IR_PICTURE_VSS:.png=.txt)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -106,103 +113,35 @@ ir-picture:
 test:
 	scripts/run_tests.sh
 
-# The whole sign-off run on the final database and GDS of FLOW_OUT
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the final database and GDS of FLOW_OUT. From a
+# clean checkout this builds the whole chain first, the routed ECO included,
+# with the timing of every stage from the tree on at both corners.
 SIGNOFF_NAME ?= $(FLOW_TOP)
 
-signoff: views $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) -D final=$(FLOW_OUT)/final --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# The project's own checks of the final database follow, and make fails if the
+# sign-off run or any of them fails.
+signoff: views $(call STAGE_DB,final) $(FLOW_OUT)/final/$(FLOW_TOP).gds corners
+	signoff run $(SIGNOFF_CONFIG) -D final=$(FLOW_OUT)/final --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) check-scan-final scan-shift-final || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
-# Routed ECO
+# Results
 # ----------------------------------------------------------------------------
-
-# A routed ECO round is planned on a final database with the parasitics of
-# its whole sign-off run, which may fail: the round is there to mend what that
-# run finds. Round 1 starts from the flow's final database and is built in
-# build/eco; round 2 starts from round 1's and is built in build/eco2. Each
-# round's final database and GDS get a sign-off run of their own
-# (build/signoff/eco, build/signoff/eco2).
-# eco_make(OUT, BASE_OUT, BASE_SIGNOFF, SIGNOFF_NAME)
-eco_make = $(MAKE) FLOW_OUT=$(1) FINAL_FROM=eco_route SIGNOFF_NAME=$(4) \
-             ECO_BASE=$(2)/final/$(FLOW_TOP).odb ECO_SPEF_DIR=$(SIGNOFF_OUT)/$(3)/parasitics
-ECO1 = $(call eco_make,build/eco,$(FLOW_OUT),$(FLOW_TOP),eco)
-# Round 1's clock slew bar of 70 ps at SS missed one leaf net at 61 ps at TT:
-# there, slews at SS were only 7% above those at TT, so round 2 moves every
-# leaf driver with a register over 62 ps at SS.
-ECO2 = $(call eco_make,build/eco2,build/eco,eco,eco2) ECO_CLOCK_SLEW_PS=62
-
-# Round 4 plans on round 3's final database and the SPEF of its sign-off run
-# (run 7 of runs/s01_signoff.rst), over every path within 10 ps of failing
-# setup, and gives each load that its wire delays by more than 8 ps a buffer
-# of its own beside its driver.
-ECO4 = $(call eco_make,build/eco4,build/eco3,eco3,eco4) ECO_SETUP_MARGIN=10 ECO_SETUP_WIRE_PS=8
-
-signoff-base:
-	$(MAKE) signoff || test -s $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics/SS.spef
-
-eco-final: signoff-base
-	@mkdir -p build/eco
-	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco/scan
-	$(ECO1) final build/eco/final/$(FLOW_TOP).gds
-
-eco-signoff: eco-final
-	$(ECO1) signoff || test -s $(SIGNOFF_OUT)/eco/parasitics/SS.spef
-
-eco2-final: eco-signoff
-	@mkdir -p build/eco2
-	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco2/scan
-	$(ECO2) final build/eco2/final/$(FLOW_TOP).gds
-
-eco2-signoff: eco2-final
-	$(ECO2) signoff || test -s $(SIGNOFF_OUT)/eco2/parasitics/SS.spef
-
-# Rounds 3 and 5 take only Vt swaps of the same footprint (flow/eco.tcl and
-# eco_apply.tcl) on the previous round's final database, filled as it is, so
-# that no wire changes and no routing runs. That database is linked in as the
-# round's routed one.
-# vt_round(OUT, BASE_OUT, SIGNOFF_NAME, MAKE_ARGUMENTS)
-vt_make = $(MAKE) FLOW_OUT=$(1) FINAL_FROM=eco SIGNOFF_NAME=$(2) -o $(1)/eco/$(FLOW_TOP).odb
-define vt_round
-	@mkdir -p $(1)/route $(1)/eco
-	ln -sfn $(abspath $(2)/final/$(FLOW_TOP).odb) $(1)/route/$(FLOW_TOP).odb
-	ln -sfn $(abspath $(FLOW_OUT)/scan) $(1)/scan
-	$(MAKE) FLOW_OUT=$(1) $(4) script SCRIPT=flow/eco.tcl
-	$(MAKE) FLOW_OUT=$(1) $(4) script SCRIPT=flow/eco_apply.tcl
-	$(call vt_make,$(1),$(3)) final $(1)/final/$(FLOW_TOP).gds
-endef
-ECO3_MAKE = $(call vt_make,build/eco3,eco3)
-# Round 5 swaps along every path within 10 ps of failing setup.
-ECO5_MAKE = $(call vt_make,build/eco5,eco5)
-
-eco3-final: eco2-final
-	$(call vt_round,build/eco3,build/eco2,eco3,)
-
-eco3-signoff: eco3-final
-	$(ECO3_MAKE) signoff || test -s $(SIGNOFF_OUT)/eco3/parasitics/SS.spef
-
-eco4-final: eco3-signoff
-	@mkdir -p build/eco4
-	ln -sfn $(abspath $(FLOW_OUT)/scan) build/eco4/scan
-	$(ECO4) final build/eco4/final/$(FLOW_TOP).gds
-
-eco4-signoff: eco4-final
-	$(ECO4) signoff || test -s $(SIGNOFF_OUT)/eco4/parasitics/SS.spef
-
-eco5-final: eco4-final
-	$(call vt_round,build/eco5,build/eco4,eco5,ECO_SETUP_MARGIN=10)
-
-eco5-signoff: eco5-final
-	$(ECO5_MAKE) signoff
 
 # Every result that the README and runs/ quote, from committed files: the CI
-# sequence, the flow to GDS, the whole sign-off run of its final database, the
-# rounds of the routed ECO with the sign-off runs that the next round plans on,
-# the own checks and pictures of round 5, and the Murphi models. The sign-off
-# verdict that counts is that of the last round, and make results ends with
-# its status. A miss of check-clock is printed and stands in signoff/pending.
-results: test timing final signoff-base eco-signoff eco2-signoff eco3-signoff eco5-final
-	$(ECO5_MAKE) check-scan-final scan-shift-final build/eco5/final/$(FLOW_TOP).png
-	$(ECO5_MAKE) check-clock || echo "make results: check-clock failed on round 5 (see signoff/pending)" >&2
-	$(MAKE) pictures
-	$(MAKE) model
-	$(ECO5_MAKE) signoff; status=$$?; $(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/eco5 && exit $$status
+# sequence, the whole chain with its sign-off run, the own checks and pictures
+# of the final database, and the Murphi models. The sign-off verdict counts,
+# and make results ends with its status.
+results: test timing
+	$(MAKE) signoff; status=$$?; \
+	$(MAKE) pictures clock-picture || status=1; \
+	$(MAKE) ir-picture IR_RUN=$(SIGNOFF_OUT)/$(SIGNOFF_NAME) || status=1; \
+	$(MAKE) model || status=1; \
+	exit $$status
