@@ -61,12 +61,12 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 if {![info exists corner]} { set corner SS }
 
 #                          early      late
-set arrival(SS,clk)    {  255.749   303.239 }   ;# u_bank2.dirty_set[164]_reg/CLK
-set arrival(SS,tck)    {   51.192    61.993 }   ;# u_tap.idcode_shift_q[15]_reg/CLK
-set arrival(TT,clk)    {  202.012   235.852 }   ;# u_bank0.x_slot[1][28]_reg/CLK
-set arrival(TT,tck)    {   40.953    49.327 }   ;# u_tap.status_shift_q[0]_reg/CLK
-set arrival(FF,clk)    {  170.882   199.449 }   ;# u_tracker.entry_line[238]_reg/CLK
-set arrival(FF,tck)    {   35.256    42.163 }   ;# u_tap.idcode_shift_q[7]_reg/CLK
+set arrival(SS,clk)    {  266.277   309.461 }   ;# u_bank1.dirty_set[54]_reg/CLK
+set arrival(SS,tck)    {   55.320    64.811 }   ;# u_tap.idcode_shift_q[24]_reg/CLK
+set arrival(TT,clk)    {  208.492   241.860 }   ;# u_lane3.d_base_flip[30]_reg/CLK
+set arrival(TT,tck)    {   42.800    49.941 }   ;# u_tap.idcode_shift_q[28]_reg/CLK
+set arrival(FF,clk)    {  175.437   202.455 }   ;# u_config.tt_base[18]_reg/CLK
+set arrival(FF,tck)    {   35.586    41.342 }   ;# u_tap.mbist_start_reg/CLK
 lassign $arrival($corner,clk) core_early core_late
 lassign $arrival($corner,tck) jtag_early jtag_late
 set budget     [expr {0.25 * $shift_period}]
