@@ -315,7 +315,7 @@ time_corners = $(foreach corner,ss ff,$(call per_mode,$(2)/$(corner)_,MODE=$$mod
 
 # corner_report(STAGE, PARASITICS)
 define corner_report
-$(eval $(call key_rule,$(FLOW_OUT)/$(1)/corners/key,SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_TARGET ECO_HOLD_TARGET, \
+$(eval $(call key_rule,$(FLOW_OUT)/$(1)/corners/key,SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_CLOCK_SLEW_PS, \
   flow/corners.tcl $(foreach mode,$(MODES),constraints/$(mode).sdc) \
   $(call STAGE_DB,$(1)) $(if $(filter extraction,$(2)),$(FLOW_OUT)/$(1)/corners/SS.spef)))
 $(FLOW_OUT)/$(1)/corners/figures.txt: $(FLOW_OUT)/$(1)/corners/key

@@ -342,6 +342,19 @@ table.
        of its scripts and input files. It is rewritten only when they differ and
        is the stage's one prerequisite. make -n names the keys that would change.
      - Run r12_flow, section 2
+   * - C7
+     - The margins at sign-off were +4.0 ps of setup at SS and +3.1 ps of hold
+       at FF, so any rerun that moved slack reopened them, and the routed ECO
+       stopped on targets that left out sign-off's clock slew bar at TT (run 10
+       failed it on one leaf, 62.3 ps against 60 ps).
+     - medium
+     - Hold is repaired with a 15 ps margin before routing and the routed ECO
+       holds 2 ps at both corners on the sign-off's own extraction, so the
+       final hold margin is 10.1 ps at FF. The ECO's targets now include every
+       clock pin over ECO_CLOCK_SLEW_PS at SS, and the planner upsizes such a
+       leaf. The setup margin stays at 3.4 ps, above the ECO's 2 ps target.
+     - Run 10 of s01_signoff (setup +3.42 ps, hold +10.09 ps, equal to the
+       flow's figures within 0.01 ps)
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

@@ -61,9 +61,16 @@ set met [expr {$electrical == 0 && $hold >= $::env(ECO_HOLD_TARGET)}]
 set lines [list [list mode $mode] [list corner $suffix]]
 if {$corner eq "ss"} {
   set setup [worst_slack -max]
-  set met [expr {$met && $setup >= $::env(ECO_SETUP_TARGET)}]
+
+  # Sign-off bounds the clock's slew at the sinks at TT. Slews at SS run a few
+  # percent above those at TT, so the bar is ECO_CLOCK_SLEW_PS at SS.
+  set slow_clock 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} { incr slow_clock }
+  }
+  set met [expr {$met && $setup >= $::env(ECO_SETUP_TARGET) && $slow_clock == 0}]
   lappend lines [list setup_ps [format %.2f $setup]] [list setup_tns_ps [format %.2f [total_negative_slack -max]]] \
-    [list setup_failing [failing max]]
+    [list setup_failing [failing max]] [list clock_slew $slow_clock]
 }
 lappend lines [list hold_ps [format %.2f $hold]] [list hold_failing [failing min]] \
   [list electrical $electrical] [list met [expr {$met ? "yes" : "no"}]]

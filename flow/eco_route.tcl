@@ -73,8 +73,9 @@ unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 # Clock leaf drivers
 # ----------------------------------------------------------------------------
 
-# A leaf driver that the tree builder left far from its registers gives them a
-# slow edge. It moves to the median of its registers.
+# A leaf driver whose registers see a slow edge is first given the next drive
+# of its footprint family (BUFx12 to BUFx16f), and moves to the median of its
+# registers only when it has none.
 set leaves {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
@@ -94,6 +95,13 @@ foreach name [dict keys $leaves] {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set driver [[$net getFirstOutput] getInst]
+  set stronger [dict get {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L {}} [[$driver getMaster] getName]]
+  if {$stronger ne ""} {
+    puts $plan [list size [$driver getName] $stronger]
+    puts "ECO: clock driver [$driver getName] to $stronger for its [llength $xs] registers"
+    continue
+  }
   puts $plan [list move [$driver getName] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
   puts "ECO: clock driver [$driver getName] moves to its [llength $xs] registers"
 }

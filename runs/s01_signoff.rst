@@ -32,6 +32,9 @@ Run    Database                              Verdict
        and Vt swaps), build/eco5
 9      round 5 again, with --release         PASS, 29 passed (record
                                              included)
+10     the tree of run r13_clock after three FAIL, 29 passed, clocks (clock
+       rounds of the chain's routed ECO,     slew at TT) failed
+       build/flow2
 =====  ====================================  ====================================
 
 Runs 4 to 7 ran as ``make eco-signoff``, ``make eco2-signoff`` and
@@ -301,3 +304,45 @@ also compared its figures with runs/signoff.csv, which run 8 wrote:
 Every figure of run 8 came out within 2% again, so the sign-off run repeats on
 this database.
 
+
+11 Run 10
+=========
+
+Run 10 judged the database of the clock tree of run r13_clock (build/flow2),
+after three rounds of the routed ECO as a stage of the chain (commit 8d1d09f),
+with the hand-off views of commit a2fe625:
+``signoff run signoff/dundeen_cbc.toml -D final=build/flow2/final --out
+build/signoff/flow2 -j 12 --record``. It took 20 minutes. Every check passed
+but one:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 1173 s
+         fail slew/func/TT: 62.255 ps (at most 60), u_bank2.g_set_group[3].poisoned_q[1][5]_reg/CLK; 6 of 9765 pins over
+   SIGNOFF FAIL dundeen_cbc (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+
+The six pins hang on one leaf of 32 registers (clkbuf_leaf_497). The routed
+ECO had stopped on its own targets, which held setup, hold and the Liberty slew
+and capacitance limits but not sign-off's clock slew bar at TT, so the round
+that would have mended the leaf never ran. The ECO's figures now count every
+clock pin over ``ECO_CLOCK_SLEW_PS`` at SS, and the planner gives such a leaf
+the next drive (BUFx12 to BUFx16f) before it moves it.
+
+The flow's figures of the same database stand beside sign-off's in the
+following table.
+
+================================  ===================  ===================
+Figure                            Flow                 Sign-off run 10
+================================  ===================  ===================
+Setup, worst, SS                  +3.42 ps             +3.418 ps
+Hold, worst, FF                   +10.09 ps            +10.085 ps
+Clock skew, SS                    47.0 ps (every       47.6 ps (its own
+                                  sink)                reading)
+Clock latency, mean at SS         304.6 ps (every      297.5 ps (registers)
+                                  sink)
+================================  ===================  ===================
+
+The other figures: port skew 22.2 ps, IR drop 1.63% (11.39 mV), power in the
+virus window 40.30 mW (13.07 mW of it in the macros), 77,878 placed cells,
+utilization 57.2%, 562.2 mm of wire, no router violation. The run wrote no
+record, since it failed.

@@ -1,0 +1,68 @@
+=========================
+Dundeen-CBC release notes
+=========================
+
+1 Version
+=========
+
+Version 1.0 is the first commit at which a clean ``make signoff`` and
+``signoff run --release`` both pass and ``make handoff`` has built the views
+below. It is not cut yet. The database of the last sign-off run (run 10 of the
+sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf, and
+the chain has not yet been run from an empty build folder.
+
+2 Hand-off views
+================
+
+``make handoff`` builds the following views from the final database into
+FLOW_OUT/handoff. The abstract, the timing models and the SDC are committed in
+handoff/ and compared with fresh ones by the sign-off's ``rebuilt`` group.
+
+=============================  ================================================
+View                           Contents
+=============================  ================================================
+dundeen_cbc.gds                filled layout
+dundeen_cbc.lef                outline, pins with their layers, M1 to M7
+                               obstructed, M8 and M9 supply straps as pins
+dundeen_cbc_SS.lib, _TT, _FF   timing model of func, to be timed without derate
+dundeen_cbc_func.sdc, _mbist,  constraints of each mode, self-contained, port
+_shift                         budgets as numbers
+dundeen_cbc.v,                 netlist without and with physical cells
+dundeen_cbc_physical.v
+dundeen_cbc_SS.spef, _TT, _FF  OpenRCX extraction with the kit's rules
+=============================  ================================================
+
+3 Figures
+=========
+
+The figures of the present database are given in the following table, with the
+run that measured each.
+
+================================  ==========================  ====================
+Figure                            Value                       Run
+================================  ==========================  ====================
+Setup, worst (SS)                 +3.4 ps                     s01_signoff run 10
+Hold, worst (FF)                  +10.1 ps                    s01_signoff run 10
+Clock insertion and skew (SS)     328.2 ps and 47.0 ps        check_clock,
+                                                              build/flow2
+Clock slew at the sinks (TT)      62.3 ps on 6 pins, limit    s01_signoff run 10
+                                  60 ps
+Port skew                         22.2 ps                     s01_signoff run 10
+IR drop, worst rail               1.63% (11.39 mV)            s01_signoff run 10
+Power in the virus window         40.3 mW                     s01_signoff run 10
+Virus store rate                  1.985 per cycle             s01_signoff run 10
+Placed cells, utilization         77,878, 57.2%               s01_signoff run 10
+Timing models against flat        within 0.001 ps             check-timing-model,
+port slacks                                                   build/flow2
+================================  ==========================  ====================
+
+4 Open items
+============
+
+- Clock slew at TT on one leaf of 32 registers, 62.3 ps against 60 ps. The
+  routed ECO now counts clock pins over its bar and gives such a leaf the next
+  drive.
+- No clean ``make signoff`` from an empty build folder, and no ``--release`` run
+  on this database.
+- The router's read-back markers force two passes over the die in every routed
+  ECO round that adds wires (finding C5 of the design review).
