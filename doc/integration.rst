@@ -17,9 +17,11 @@ M9 carry the power meshes that the chip's bumps feed.
 The ports, registers, encodings and the outcome of every collision are
 specified in the interface document (*Dundeen-CBC interface*). These notes give
 what the chip needs around them. Unless a table names another source, the
-figures come from the final database of round 5 of the routed ECO
-(build/eco5/final) and from run 8 of the sign-off runs on it, which gave
-SIGNOFF PASS (*Run s01_signoff: the whole sign-off runs*, Section 9).
+figures come from the final database of the chain with the new clock tree,
+after three rounds of the routed ECO (build/flow2/final), and from run 10 of the
+sign-off runs on it (*Run s01_signoff: the whole sign-off runs*, Section 11).
+Run 10 passed 29 checks and gave SIGNOFF FAIL on one, the clock slew at TT
+(Section 3.2).
 
 2 Pin plan
 ==========
@@ -36,7 +38,7 @@ on a track of its layer.
 
 The tables below are written by ``scripts/pin_plan.py`` from the final database
 (``openroad -python -exit -no_splash scripts/pin_plan.py
-build/eco5/final/dundeen_cbc.odb doc/pin_plan.inc``) and must be made again
+build/flow2/final/dundeen_cbc.odb doc/pin_plan.inc``) and must be made again
 whenever the database changes.
 
 .. include:: pin_plan.inc
@@ -48,8 +50,14 @@ whenever the database changes.
 ---------
 
 The core clock ``clk`` enters on M5 at x = 201.996 um on the south edge,
-7.578 um from the southeast corner. A tree of LVT buffers takes it from there
-to 9,703 sinks, of which eight are the macro clock pins. The JTAG clock ``tck``
+7.578 um from the southeast corner. A tree of 785 LVT buffers and 59 LVT clock
+gates takes it from there to 9,703 sinks, of which eight are the macro clock
+pins (``make clock-picture`` on build/flow2). The tree is built from the
+floorplan (*Dundeen-CBC specification*, Section 13, *Clock tree*). A trunk of
+two BUFx24 runs north on M7 and west on M6 to two roots, one for the clock
+gates and macros and one for the free registers, and quadrant buffers, register
+taps and leaves of at most 32 registers follow, with BUFx2 delay cells that
+balance every branch entry on its mean arrival. The JTAG clock ``tck``
 enters on M4 at y = 105.468 um on the east edge and is asynchronous to ``clk``
 in the functional and MBIST modes. In scan shift both clocks come from the
 tester at 10 ns and in phase (Section 9.3).
@@ -58,29 +66,35 @@ tester at 10 ns and in phase (Section 9.3).
 -------------------
 
 The insertion delay is given in the following table. The sink columns are from
-``scripts/check_clock.py`` on build/eco5, which times the tree with the flow's
-extraction and without derates over every sink, macros included. The last
-column is the mean clock arrival at the registers that run 8 measured with its
-own extraction, which is the reference of every port budget in Section 4.
-The figures belong to the present tree and will be replaced when the tree is
-rebuilt.
+``make check-clock`` (``scripts/check_clock.py``) on build/flow2/final, which
+times the tree with the flow's extraction and without derates over every sink,
+macros included. The last column is the mean clock arrival at the registers
+that run 10 measured with its own extraction, which is the reference of every
+port budget in Section 4.
 
-===== ====== ============= ========= ============= ========= ==========================
-Clock Corner Earliest (ps) Mean (ps) Latest (ps)   Skew (ps) Mean at registers, run 8
+===== ====== ============= ========= ============= ========= ===========================
+Clock Corner Earliest (ps) Mean (ps) Latest (ps)   Skew (ps) Mean at registers, run 10
                                                              (ps)
-===== ====== ============= ========= ============= ========= ==========================
-clk   SS     272.1         309.6     361.7         89.6      301.1
-clk   FF     168.8         197.7     237.7         68.9      192.5
-tck   SS                                                     78.3
-tck   FF                                                     46.6
-===== ====== ============= ========= ============= ========= ==========================
+===== ====== ============= ========= ============= ========= ===========================
+clk   SS     281.2         304.6     328.2         47.0      297.5
+clk   FF     181.1         197.4     215.9         34.8      193.4
+tck   SS                                                     84.8
+tck   FF                                                     48.0
+===== ====== ============= ========= ============= ========= ===========================
 
-The latest sink at both corners is the directory macro of bank 3, and the
-earliest at SS is the directory macro of bank 0. The registers alone spread
-from 273.4 to 351.8 ps at SS. The specification's targets of 350 ps insertion
-and 80 ps skew are therefore missed at SS and stand open in the sign-off's
-pending list. At every corner of run 8 the clock at each port register lies
-within 42.4 ps of the mean (the sign-off bar is 47 ps, 5% of the period).
+The earliest sink at both corners is a skid register of request port 2
+(``u_port2.skid_data[1][131]``). The latest is a register of the tracker at SS
+and a register of bank 2 at FF, and the eight macro clock pins lie between
+297.4 and 315.7 ps at SS. The specification's targets of 350 ps insertion and
+80 ps skew are met at both corners, at SS with 21.8 ps and 33.0 ps to spare.
+Run 10's own reading of the skew at SS is 47.6 ps. At every corner of run 10
+the clock at each port register lies within 21.9 ps of the mean in func and
+mbist, against the sign-off bar of 47 ps (5% of the period), and within 22.2 ps
+in shift, where every scanned register counts as a port register.
+
+Run 10 measured a clock slew of 62.3 ps at TT on six registers of one leaf
+(``clkbuf_leaf_497``), against the sign-off bar of 60 ps, and this is the one
+check that it failed. Every other clock pin lies within the bar.
 
 The port budgets count from that mean. They hold as given when the registers of
 the front end and the scheduler that face the block are clocked at the block's
@@ -185,8 +199,8 @@ from any reset tree of the chip, since it is synchronized inside by
 at least four cycles of a running ``clk``, because the core's flip-flops have
 synchronous resets. The ready outputs stay low after the release while the
 banks clear their directories, for the time given in the interface document
-(*Dundeen-CBC interface*, Section 11). In every bench run of run 8, on the RTL
-and on the final netlist, they rose again 132 cycles after the release.
+(*Dundeen-CBC interface*, Section 11). In every bench run of run 10, on the RTL
+and on both netlists, they rose again 132 cycles after the release.
 
 The TAP reset ``trst_n`` acts at once, without ``tck``. It must be asserted at
 power-up, so that the TAP, its instruction register and the MBIST start level
@@ -272,8 +286,8 @@ Bump   x (um)   y (um)   Net    Pad x (um)       Pad y (um)
 Each bump feeds the M9 straps of its net under its pad. The feed points are
 listed by ``make power-sources`` (``scripts/bump_sources.py``) and stand in the
 sign-off configuration, where IR analysis holds them at the ideal supply. The
-script gives the same 45 points for each net on the final database of round 5
-as the configuration holds. They lie on the straps of the following table, five
+script gives the same 45 points for each net on build/flow2/final as the
+configuration holds. They lie on the straps of the following table, five
 to a strap, at y = 30.7, 33.9, 37.1, 40.3 and 43.5 um under the lower row and at
 y = 80.7, 83.9, 87.1, 90.3 and 93.5 um under the upper row.
 
@@ -294,49 +308,63 @@ Bump   Net    M9 straps, x (um)           Points
 ---------
 
 The power of the block under the power virus is given in the following table.
-Run 8 computed it at TT, 0.7 V, from the activity of the bench run
-``test=workload`` between 2,853.05 and 5,682.05 ns (3,000 cycles), in which all
-four lanes offer clearing stores to four different banks every cycle while a
-fill and a writeback run. The stores reached 1.553 per cycle. The macros have no
-characterized power. Their share rests on the specification's estimates of
-2.0 mW for each fakeram_256x64 and 1.2 mW for each fakeram7_128x64, and the
-whole figure is an estimate.
+Run 10 computed it at TT, 0.7 V, from the activity of the bench run
+``test=workload`` between 2,853.05 and 5,682.05 ns (3,000 cycles). In that
+window every lane stores whole lines to its own bank with alternating addresses
+and data, so the stores hit and each bank takes one every two cycles. Every
+256th store of lane 0 misses with a dirty victim, so a fill and a writeback run
+as well. The stores reached 1.985 per cycle (*p01 Power virus and IR drop,
+round 5*, Section 2). The macros have no characterized power. Their share rests
+on the specification's estimates of 2.0 mW for each fakeram_256x64 and 1.2 mW
+for each fakeram7_128x64, and the whole figure is an estimate.
 
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-Clock network                   5.23
-Sequential cells                8.83
-Combinational cells             9.55
-Macros                          13.01
-Total                           36.62
+Clock network                   5.63
+Sequential cells                9.41
+Combinational cells             12.19
+Macros                          13.07
+Total                           40.30
 =============================== ===========
 
-Leakage is 0.09 mW of the total. At 0.7 V the total is about 52 mA on each
-rail. Run 8 measured power in the virus window only. The steady functional
-phase of the same run, four checked requests per cycle with one CLOAD among
-them, was not given a power figure, and none is stated here.
+Leakage is 0.07 mW of the total. At 0.7 V the total is about 58 mA on each
+rail. Run 10 measured power in the virus window only.
+
+The steady functional phase of the same bench run, one CLOAD and three LOADs
+per cycle to four banks over 1,000 cycles from 1,615.83 to 2,558.83 ns, draws
+more than the virus. It was measured at 42.22 mW on the final database of round
+5 of the routed ECO (build/eco5/final), not on build/flow2. On that database it
+stood 4.5% above the virus power of 40.39 mW (*p01 Power virus and IR drop,
+round 5*, Section 3). It holds no clearing write and so is not the virus, but
+it lies within the factor of 1.25 that the IR limit of Section 8.4 applies to
+the virus power.
 
 8.4 IR drop
 -----------
 
-The static IR drop of run 8 at the virus power is given in the following table.
-It holds the supply ideal at the 45 feed points of each net. The drop of the
-bumps, the package and the chip's own grid adds to it. The limit is 3% of the
-supply at 1.25 times the virus power, which is 2.4% at the power itself, since
-static drop is linear in current. The maps of both rails are in
-doc/figures/ir_vdd.png and doc/figures/ir_vss.png.
+The static IR drop of run 10 at the virus power of Section 8.3 is given in the
+following table, with the worst node of each rail from the grid solver's
+reports of that run. It holds the supply ideal at the 45 feed points of each
+net. The drop of the bumps, the package and the chip's own grid adds to it. The
+limit is 3% of the supply at 1.25 times the virus power, which is 2.4% at the
+power itself, since static drop is linear in current.
 
 ===== ========= ========= ========================= ================================
 Rail  Drop (mV) Drop (%)  At 1.25 times power (%)   Worst place
 ===== ========= ========= ========================= ================================
-VDD   10.3      1.48      1.85                      clkbuf_leaf_132_clk_regs at
-                                                    (134.892, 6.750) um
-VSS   11.0      1.58      1.97                      clkbuf_macro_7 at
+VDD   9.54      1.36      1.70                      clkbuf_quadrant_se at
+                                                    (134.676, 40.230) um
+VSS   11.39     1.63      2.03                      clkbuf_macro_0 at
                                                     (179.172, 42.660) um
 ===== ========= ========= ========================= ================================
 
-The column at 1.25 times the power is scaled from the drop of run 8.
+The column at 1.25 times the power is scaled from the drop of run 10. The
+steady state of Section 8.3 was judged only on round 5's database, where its
+worst rail (VSS) dropped by 1.61%, or 2.01% at 1.25 times its power. The maps
+of both rails in doc/figures/ir_vdd.png and doc/figures/ir_vss.png are those of
+the virus on round 5's database (*p01 Power virus and IR drop, round 5*,
+Section 4) and have not been drawn from run 10.
 
 9 Test access
 =============
@@ -409,9 +437,9 @@ is the time of 3,083 core cycles in TCK cycles, rounded up, less 10 cycles.
 
 The figures were checked in the bench's ``test=mbist``, run on the RTL with a
 monitor of the TAP, ``cbc_config`` and ``cbc_mbist`` states added (Verilator,
-seed 1, with the same bench output as run 8). On the idle block, done reached
-the ``tck`` domain 147 TCK cycles after the start rose in both runs of the
-test. The core took 3,083 cycles from start to done in the run with a clean
+seed 1, with the same bench output as runs 8 and 10). On the idle block, done
+reached the ``tck`` domain 147 TCK cycles after the start rose in both runs of
+the test. The core took 3,083 cycles from start to done in the run with a clean
 cache, and 3,085 in the run that flushed one dirty word and skipped one
 corrupt set.
 
@@ -427,10 +455,11 @@ reads 1.
 
 Scan is full, in eight chains stitched by location after placement. Their
 lengths in the final database are given in the following table, from
-``scripts/check_scan.py`` on build/eco5, which traced the chains through the
-database and passed. The polarity is that of ``scan_out`` against the bit
-shifted in. Chain 7 holds 1,169 flip-flops on ``clk``, a lockup latch on
-``clk`` (DLLx1) and then the 48 scanned flip-flops of the TAP on ``tck``.
+``make check-scan-final`` (``scripts/check_scan.py``) on build/flow2, which
+traced the chains through the database and passed. The polarity is that of
+``scan_out`` against the bit shifted in. Chain 7 holds 1,169 flip-flops on
+``clk``, a lockup latch on ``clk`` (DLLx1) and then the 48 scanned flip-flops of
+the TAP on ``tck``.
 
 ======== =========== ========== ==========
 Chain    Flip-flops  Clocks     scan_out
@@ -459,23 +488,62 @@ The tester drives the protocol below:
 
 Outside scan each ``scan_out`` carries the last flip-flop of its chain and
 toggles with traffic, and the chip must ignore it. A shift simulation of the
-final netlist (``scripts/scan_shift.py``) shifted a pattern of 96 bits through
-every chain with ``rst_n`` held at 1 and passed on build/eco5. The project has
-no ATPG patterns, and capture is timed only in the shift mode at 10 ns.
+final netlist (``make scan-shift-final``, ``scripts/scan_shift.py``) shifted a
+pattern of 96 bits through every chain with ``rst_n`` held at 1 and passed on
+build/flow2. The log of both checks is build/flow2/check_scan.log. The project
+has no ATPG patterns, and capture is timed only in the shift mode at 10 ns.
 
 10 Hand-off views
 =================
 
-The chip receives the views of the following list, which ``make handoff``
-writes into handoff/ from the final database. Their figures will be stated with
-the run that makes them.
+The chip receives the views of the following table. ``make handoff`` builds
+them all from the final database into the folder beside it, build/flow2/handoff
+for the present one, and ``make handoff-commit`` copies the abstract, the timing models and the SDC
+into handoff/. Those in handoff/ were built from build/flow2/final, and the
+``rebuilt`` group of run 10 found all seven equal to the views beside that
+database.
 
-* LEF abstract of the block, with its outline and the pins of Section 2.
-* Liberty timing models at SS, TT and FF.
-* SDC of each mode (func, mbist and shift), each standing alone, with the
-  clocks, case analysis and port budgets of Sections 3 and 4.
-* GDS of the layout.
-* Verilog netlist, with the scan chains and the ECO cells.
-* SPEF of the routed parasitics.
+=========================== =============================================== ==========
+File                        Contents                                        handoff/
+=========================== =============================================== ==========
+dundeen_cbc.lef             LEF abstract with the outline, the pins of      yes
+                            Section 2, the supply straps on M8 and M9 and
+                            obstructions on M1 to M7
+dundeen_cbc_SS.lib,         Liberty timing models of func at SS, TT and FF  yes
+dundeen_cbc_TT.lib,
+dundeen_cbc_FF.lib
+dundeen_cbc_func.sdc,       SDC of each mode, each standing alone, with     yes
+dundeen_cbc_mbist.sdc,      the clocks, case analysis and port budgets of
+dundeen_cbc_shift.sdc       Sections 3 and 4
+dundeen_cbc.gds             GDS of the layout                               no
+dundeen_cbc.v               Verilog netlist with the scan chains and the    no
+                            ECO cells, without fillers, taps and decaps
+dundeen_cbc_physical.v      Verilog netlist with every cell and the         no
+                            supplies
+dundeen_cbc_SS.spef,        SPEF of the routed parasitics, 79,300 nets, one no
+dundeen_cbc_TT.spef,        extraction for all three corners, since the kit
+dundeen_cbc_FF.spef         has one set of rules
+=========================== =============================================== ==========
 
-The IR-drop maps of the virus run (Section 8.4) go with them.
+Each SDC counts the port budgets from the register whose clock arrival lies
+nearest the mean of all registers, and gives that register's early and late
+arrival at each corner in place of the sign-off's own reference. The variable
+``corner`` (SS, TT or FF) must be set before the file is read.
+
+The timing models hold the arcs of the flat analysis of func under the hand-off
+SDC, counted from the clock edge at the block's pins. The on-chip variation
+derates of that SDC are already in the arcs, so the chip must time the model's
+instance without a derate of its own (``set_timing_derate -early 1.0`` and
+``-late 1.0`` on the instance, for cell delays and cell checks), as the comment
+of each model states (*Run h01_handoff: hand-off views of round 5's database*,
+Section 4.1). The arcs hold only for the SDC's driver (BUFx4_ASAP7_75t_R) and
+load (5 fF). Each output has a late and an early clock-to-output arc, labelled
+by ``sdf_cond``, for setup and for hold. The arc of ``rst_n`` is valid only
+while the chip keeps the port's ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. Timed in this way, ``make check-timing-model`` on
+build/flow2 found the setup and hold slack of every port within 0.003 ps of the
+flat analysis at SS, TT and FF, against a tolerance of 1 ps. Only func has a
+timing model.
+
+The IR-drop maps of Section 8.4 go with the views, but they are still those of
+round 5's database.

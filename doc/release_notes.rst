@@ -52,7 +52,7 @@ IR drop, worst rail               1.63% (11.39 mV)            s01_signoff run 10
 Power in the virus window         40.3 mW                     s01_signoff run 10
 Virus store rate                  1.985 per cycle             s01_signoff run 10
 Placed cells, utilization         77,878, 57.2%               s01_signoff run 10
-Timing models against flat        within 0.001 ps             check-timing-model,
+Timing models against flat        within 0.003 ps             check-timing-model,
 port slacks                                                   build/flow2
 ================================  ==========================  ====================
 

@@ -344,5 +344,6 @@ Clock latency, mean at SS         304.6 ps (every      297.5 ps (registers)
 
 The other figures: port skew 22.2 ps, IR drop 1.63% (11.39 mV), power in the
 virus window 40.30 mW (13.07 mW of it in the macros), 77,878 placed cells,
-utilization 57.2%, 562.2 mm of wire, no router violation. The run wrote no
-record, since it failed.
+utilization 57.2%, 562.2 mm of wire, no router violation. The run wrote its 20
+figures to runs/signoff.csv although it failed; that file is left for the next
+run to write again.

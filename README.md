@@ -46,7 +46,7 @@ a2fe625). Run 10 says SIGNOFF FAIL on one check, clock slew at TT (62.3 ps on
 | Utilization | 54% at the RTL freeze | 57.2% final | s01 run 10 |
 | Static IR drop, worst rail | 2.4% at the virus power | 1.63% (11.39 mV) | s01 run 10 |
 | Power in the virus window | reported | 40.3 mW, 13.1 mW in the macros | s01 run 10 |
-| Timing models against flat port slacks | within 1 ps | within 0.001 ps at SS, TT, FF | make check-timing-model on build/flow2 |
+| Timing models against flat port slacks | within 1 ps | within 0.003 ps at SS, TT, FF | make check-timing-model on build/flow2 |
 | Scan chains and shift | every chain | 8 of 8 pass | check-scan-final, scan-shift-final on build/flow2 |
 
 ## Status
