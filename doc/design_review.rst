@@ -351,10 +351,12 @@ table.
      - Hold is repaired with a 15 ps margin before routing and the routed ECO
        holds 2 ps at both corners on the sign-off's own extraction, so the
        final hold margin is 10.1 ps at FF. The ECO's targets now include every
-       clock pin over ECO_CLOCK_SLEW_PS at SS, and the planner upsizes such a
-       leaf. The setup margin stays at 3.4 ps, above the ECO's 2 ps target.
+       clock pin over ECO_CLOCK_SLEW_PS at SS, so the stage no longer ends with
+       such a miss. A larger drive for the slow leaf made it worse (68.7 to
+       72.8 ps at SS), so that miss stays open until the leaf is split. The
+       setup margin stays at 3.4 ps, above the ECO's 2 ps target.
      - Run 10 of s01_signoff (setup +3.42 ps, hold +10.09 ps, equal to the
-       flow's figures within 0.01 ps)
+       flow's figures within 0.01 ps), run r13_clock section 6
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

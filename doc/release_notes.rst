@@ -60,8 +60,8 @@ port slacks                                                   build/flow2
 ============
 
 - Clock slew at TT on one leaf of 32 registers, 62.3 ps against 60 ps. The
-  routed ECO now counts clock pins over its bar and gives such a leaf the next
-  drive.
+  routed ECO now counts clock pins over its bar. A larger drive made that leaf
+  worse, so the fix needs smaller leaves or a second leaf, and routing again.
 - No clean ``make signoff`` from an empty build folder, and no ``--release`` run
   on this database.
 - The router's read-back markers force two passes over the die in every routed

@@ -73,9 +73,10 @@ unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 # Clock leaf drivers
 # ----------------------------------------------------------------------------
 
-# A leaf driver whose registers see a slow edge is first given the next drive
-# of its footprint family (BUFx12 to BUFx16f), and moves to the median of its
-# registers only when it has none.
+# A leaf driver that is far from its registers gives them a slow edge. It
+# moves to the median of its registers. A larger drive was tried on a leaf of
+# the tree of run r13_clock and made its slowest sink worse (68.7 to 72.8 ps at
+# SS), since the edge there is set by the wire.
 set leaves {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
@@ -95,13 +96,6 @@ foreach name [dict keys $leaves] {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set driver [[$net getFirstOutput] getInst]
-  set stronger [dict get {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L {}} [[$driver getMaster] getName]]
-  if {$stronger ne ""} {
-    puts $plan [list size [$driver getName] $stronger]
-    puts "ECO: clock driver [$driver getName] to $stronger for its [llength $xs] registers"
-    continue
-  }
   puts $plan [list move [$driver getName] [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
   puts "ECO: clock driver [$driver getName] moves to its [llength $xs] registers"
 }

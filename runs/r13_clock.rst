@@ -127,3 +127,20 @@ misses at SS on data nets. The routed ECO mends those.
 The tree was built and routed once, on the flow's database of the earlier
 placement. A chain from synthesis was not run, and the figures after the
 routed ECO stand in the sign-off record.
+
+6 After the routed ECO
+======================
+
+Three rounds of the routed ECO stage (build/flow2/eco_route, commit 8d1d09f)
+met its targets and left the tree as it was: 328.2 ps and 47.0 ps at SS, 215.9 ps
+and 34.8 ps at FF, macros 297.4 to 315.7 ps (``make check-clock`` on
+build/flow2/final, PASS). Sign-off run 10 then found the clock slew over 60 ps at
+TT on six sinks of one leaf, clkbuf_leaf_497 (32 registers of bank 2, 68.7 ps at
+SS). A fourth round was run by hand on round 3's database with the ECO's new
+clock slew target, and it gave that leaf a BUFx16f. Its slowest sink got worse,
+68.7 to 72.8 ps at SS, and 11 sinks went over the bar, since the edge there is
+set by the leaf's wire, and the round's other edits left setup at -15.9 ps. The
+round was not taken, and the planner keeps moving such a leaf instead. The fix
+belongs in the tree stage (a smaller span or count for leaves in the bank
+channels) or in a second leaf for the far registers, and both need routing
+again.

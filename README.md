@@ -18,8 +18,7 @@ The picture is the final database of the chain in build/flow2 (commits 8d1d09f
 and a2fe625): request pins on the north edge, each bank's word macro at the
 south edge with its directory macro above it, clock buffers in orange. The
 clock tree is doc/figures/clock.png, and the IR-drop maps with their per-bin
-tables are doc/figures/ir_vdd.* and ir_vss.* (run p01_virus, on the previous
-database).
+tables are doc/figures/ir_vdd.* and ir_vss.*.
 
 ## Targets and results
 
@@ -28,7 +27,7 @@ a row says otherwise, they come from run 10 of runs/s01_signoff.rst, the whole
 `signoff run` on the database of build/flow2 (the clock tree of run r13_clock
 and three rounds of the routed ECO of commit 8d1d09f, hand-off views of commit
 a2fe625). Run 10 says SIGNOFF FAIL on one check, clock slew at TT (62.3 ps on
-6 pins against 60 ps), and passed the other 29.
+6 pins against 60 ps), and passed the other 29. The IR maps are those of run 10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,9 +69,11 @@ Closed:
   p01_virus).
 
 Open:
-- Clock slew at TT on one leaf (62.3 ps against 60 ps) in run 10. The routed
-  ECO now counts clock pins over its bar and upsizes such a leaf; a fourth round
-  on build/flow2 runs with that fix, and no sign-off run has judged it yet.
+- Clock slew at TT on one leaf of 32 registers (62.3 ps against 60 ps) in run
+  10, the row in signoff/pending. The routed ECO now counts clock pins over its
+  bar, so it no longer stops with such a miss. A larger drive for the leaf made
+  it worse (runs/r13_clock.rst, section 6); the fix needs smaller leaves in the
+  bank channels or a second leaf, and routing again.
 - A clean `make signoff` from an empty build folder has not been run. Its stages
   were run one at a time this session (tree to global routing by hand, detailed
   routing, then the routed ECO stage and the final stages by make on that
