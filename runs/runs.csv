@@ -31,6 +31,6 @@ r11_eco_route,2026-12-20,b5443eb,eco round 5,4.0,0.0,1.3,0,0,14640,79061,46 Vt s
 s01_signoff,2026-12-20,b5443eb,signoff run 8,4.0,0.0,3.1,0,0,10281,79061,round 5; SIGNOFF PASS with 28 passed
 s01_signoff,2026-12-20,a986b9a,signoff run 9,4.0,0.0,3.1,0,0,10281,79061,round 5 again with --release; SIGNOFF PASS with 29 passed and the record check within 2% of run 8
 r13_clock,2026-12-21,8d1d09f,grt,-17.8,-38.2,15.0,0,,14471,81339,tree built from the floorplan (trunk on M7 and M6, quadrants, taps, leaves within 24 um and one channel); clock 327.8 ps and 35.3 ps at SS on the stage's SPEF
-r13_clock,2026-12-21,8d1d09f,route,-32.1,-630.9,2.8,0,0,14471,81339,detailed routing in 38 minutes to no violation; clock 327.9 ps and 47.3 ps at SS with the flow's extraction
+r13_clock,2026-12-21,8d1d09f,route,-32.1,-630.9,-12.5,0,0,14471,81339,detailed routing in 38 minutes to no violation; clock 327.9 ps and 47.3 ps at SS with the flow's extraction
 r12_flow,2026-12-21,8d1d09f,eco_route round 3,3.4,0.0,10.1,0,0,,77878,the chain's routed ECO stage met its targets in three rounds (499, 62 and 338 planned edits); clock unchanged
 s01_signoff,2026-12-21,a2fe625,signoff run 10,3.4,0.0,10.1,0,0,10131,77878,build/flow2; SIGNOFF FAIL with 29 passed and clocks failed (slew 62.3 ps at TT on one leaf)
