@@ -328,6 +328,17 @@ that would have mended the leaf never ran. The ECO's figures now count every
 clock pin over ``ECO_CLOCK_SLEW_PS`` at SS, and the planner gives such a leaf
 the next drive (BUFx12 to BUFx16f) before it moves it.
 
+The worst paths of each mode, from the run's timing tables, are:
+
+.. code-block:: text
+
+   func  SS setup    +3.4 ps  u_bank3.flush_state[0]_reg/QN to u_tt_port.tt_req_addr[47]_reg/D
+   func  FF hold    +10.1 ps  tms to u_tap.state_q[6]_reg/D
+   mbist SS setup    +3.4 ps  u_bank3.flush_state[0]_reg/QN to u_tt_port.tt_req_addr[47]_reg/D
+   mbist FF hold    +10.1 ps  tms to u_tap.state_q[6]_reg/D
+   shift SS setup +4637.8 ps  scan_lockup_latch/Q to u_tap.u_done_sync.sync_stage1_q_reg/SI
+   shift FF hold    +10.1 ps  tms to u_tap.state_q[6]_reg/D
+
 The flow's figures of the same database stand beside sign-off's in the
 following table.
 
