@@ -324,7 +324,10 @@ but one:
 The six pins hang on one leaf of 32 registers (clkbuf_leaf_497). The routed
 ECO had stopped on its own targets, which held setup, hold and the Liberty slew
 and capacitance limits but not sign-off's clock slew bar at TT, so the round
-that would have mended the leaf never ran. The ECO's figures now count every
+that would have mended the leaf never ran. With the miss listed in
+signoff/pending as ``dundeen_cbc:clocks:slew/*``, a run of the clocks group
+alone on the same database (``--only clocks --out build/signoff/flow2_clocks``)
+says OPEN for clocks. The ECO's figures now count every
 clock pin over ``ECO_CLOCK_SLEW_PS`` at SS, and the planner gives such a leaf
 the next drive (BUFx12 to BUFx16f) before it moves it.
 
