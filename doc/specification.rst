@@ -568,6 +568,15 @@ pins are sinks of this distribution from the start, so their latency is matched
 by the same balance as every register's. A macro must never be clocked from
 behind a clock gate, because its clock would stop with that gate's registers.
 
+The global router routes leaf nets on the signal layers, mostly M2 and M3, whose
+resistance is two to four times that of M4 to M7. A leaf whose route strings its
+far registers along a long path therefore gives them a slow clock edge, although
+its span is within 24 um. Once the global routes exist, a leaf whose slowest
+register sees more than 50 ps of slew at SS is split at the median of its longer
+side (``flow/clock_split.tcl``): the leaf buffer moves to the centroid of one half,
+and a second BUFx12 drives the other half. The sign-off bar is 60 ps at TT, and
+50 ps at SS is about 45 ps at TT, which leaves the rest for the detailed route.
+
 The tree builder of the flow builds only the tree of ``tck``.
 
 14 Power grid and bump map

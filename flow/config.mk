@@ -112,6 +112,10 @@ CTS_GATE_TAP_FANOUT   ?= 14
 # Balance: rounds at most, and the lag in ps that earns a delay buffer
 CTS_BALANCE_ROUNDS    ?= 6
 CTS_BALANCE_STEP      ?= 15
+# A leaf whose registers see more clock slew than this in ps at SS on the
+# global routes is split in two. It is about 45 ps at TT, 15 ps under the
+# sign-off bar, for what the detailed route adds.
+CLOCK_LEAF_SLEW_PS    ?= 50
 # Hold margin in ps over both corners, for the difference between the flow's
 # parasitics and sign-off's extraction.
 HOLD_SLACK_MARGIN   ?= 15

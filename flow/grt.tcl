@@ -11,6 +11,7 @@ unset_case_analysis [get_pins $::env(MBIST_SELECT_PIN)]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 source flow/clock_layers.tcl
+source flow/clock_split.tcl
 # Share of each layer's tracks held back from the global router for the
 # detailed router's pin access and vias.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
@@ -23,13 +24,27 @@ foreach pattern $::env(SYNTH_DONT_USE) {
 # Global routing
 # ----------------------------------------------------------------------------
 
-pin_access
-clock_trunk_route_begin
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $::env(FLOW_OUT)/grt/congestion.rpt
-clock_trunk_route_end
+proc route_globally {} {
+  clock_trunk_route_begin
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $::env(FLOW_OUT)/grt/congestion.rpt
+  clock_trunk_route_end
+  estimate_parasitics -global_routing
+}
 
-estimate_parasitics -global_routing
+pin_access
+route_globally
+
+# Split leaves are routed again with the rest. The estimate goes back to
+# placement first, since the global-route parasitics of nets edited in odb
+# stop the repair with EST-0104.
+if {[split_slow_leaves $::env(CLOCK_LEAF_SLEW_PS)]} {
+  estimate_parasitics -placement
+  detailed_placement
+  route_globally
+}
+report_slowest_leaf
+
 puts "GRT: before repair"
 report_worst_slack -max
 report_tns
