@@ -353,10 +353,25 @@ table.
        final hold margin is 10.1 ps at FF. The ECO's targets now include every
        clock pin over ECO_CLOCK_SLEW_PS at SS, so the stage no longer ends with
        such a miss. A larger drive for the slow leaf made it worse (68.7 to
-       72.8 ps at SS), so that miss stays open until the leaf is split. The
+       72.8 ps at SS). The global routing stage now splits every leaf over
+       50 ps at SS on its own routes (seven leaves), and after detailed routing
+       the slowest leaf is 47.2 ps at SS with the flow's extraction; sign-off
+       has not yet judged a routed database with split leaves (finding C8). The
        setup margin stays at 3.4 ps, above the ECO's 2 ps target.
      - Run 10 of s01_signoff (setup +3.42 ps, hold +10.09 ps, equal to the
-       flow's figures within 0.01 ps), run r13_clock section 6
+       flow's figures within 0.01 ps), run r13_clock sections 6 and 7
+   * - C8
+     - The first clean ``make signoff`` (commit e4abd29) stopped in round 1 of
+       the routed ECO: the detailed router gave ``DRT-1231 Pin
+       u_port1.port_data[83]_reg/SE does not have access point`` at 20% of its
+       first pass, on a register that the round had not edited and whose access
+       points are unchanged by the edits.
+     - high
+     - Open. Vt swaps made after routing and ``-no_pin_access`` were tried on
+       the same database and plan and did not help; the cause inside the router
+       is not known, no small case was made, and no clean run has reached the
+       final database.
+     - Run r14_clean, section 3
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

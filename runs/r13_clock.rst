@@ -144,3 +144,73 @@ round was not taken, and the planner keeps moving such a leaf instead. The fix
 belongs in the tree stage (a smaller span or count for leaves in the bank
 channels) or in a second leaf for the far registers, and both need routing
 again.
+
+7 Split leaves
+==============
+
+Cause. The global router routes the leaf nets, which drive registers, on the
+signal layers M2 and M3 (46 and 36 ohm/um in the kit's rules), although they are
+marked as clock nets and the clock layers are M4 to M7; only the trunk, root and
+quadrant nets, which ``flow/clock_layers.tcl`` routes in a pass of their own,
+keep to the upper layers. clkbuf_leaf_497 took a path of about 1.97 kohm to its
+far registers, against 1.1 to 1.6 kohm for the next slowest leaves. A trial that
+routed the trunk first and then the leaves as clock nets in a second pass left
+507 of the 508 leaves mostly on M2 and M3, and an incremental reroute of the
+leaf nets alone moved none. The slews of the global routing stage's SPEF rank
+the leaves as sign-off's extraction at TT does (leaf 497: 72.8 ps at SS at
+global routing, 68.7 ps at SS on the routed database of run 10).
+
+Fix. ``flow/clock_split.tcl``, run by the global routing stage once the global
+routes exist, splits every leaf whose slowest register pin is over
+CLOCK_LEAF_SLEW_PS (50 ps at SS, about 45 ps at TT, so 15 ps under the bar) at
+the median of its longer side. The leaf buffer moves to the centroid of one
+half, a second buffer of the same cell drives the other half from its centroid,
+and the die is placed legally and routed globally again before repair. Two
+other ways failed and were not taken: splitting with the global routes kept
+(the repair stopped with EST-0104 on the edited nets) and OpenROAD's
+insert_buffer (a floating-point exception).
+
+At global routing of the chain from synthesis (commit e4abd29, build of the
+clean run, r14_clean), the split leaves were:
+
+.. code-block:: text
+
+   leaf              slowest pin at SS   registers after the split
+   clkbuf_leaf_497   72.8 ps             16 and 16
+   clkbuf_leaf_539   57.6 ps             16 and 16
+   clkbuf_leaf_506   57.2 ps             16 and 16
+   clkbuf_leaf_441   52.6 ps             14 and 14
+   clkbuf_leaf_489   52.3 ps             16 and 16
+   clkbuf_leaf_482   50.8 ps             16 and 16
+   clkbuf_leaf_488   50.6 ps             16 and 16
+
+After the split the slowest leaf was clknet_leaf_516 at 49.4 ps at SS. Setup
+after repair at global routing was +8.69 ps at SS (-17.77 ps on the unsplit
+tree of section 4) and hold +15.01 ps at FF. ``make check-clock`` on the stage's
+database and SPEF:
+
+.. code-block:: text
+
+   corner  sinks  macros   min ps  mean ps   max ps  skew ps
+   ss       9703       8    292.5    311.3    329.6     37.0
+   ff       9703       8    189.4    202.3    217.3     27.9
+
+Detailed routing of that global routing (``flow/droute.tcl``, eight threads,
+81 minutes on this machine, no violation) and the flow's extraction (round 0 of
+the routed ECO stage) give, with ``make check-clock`` on the routed database:
+
+.. code-block:: text
+
+   corner  sinks  macros   min ps  mean ps   max ps  skew ps
+   ss       9703       8    278.6    300.9    322.5     43.9
+   ff       9703       8    179.2    194.2    210.5     31.2
+
+The macros lie between 294.3 and 314.9 ps at SS. The slowest leaf is
+clknet_leaf_516 at 47.2 ps at SS, against 68.7 ps for clkbuf_leaf_497 on the
+routed database of section 6, and no leaf of the 515 is over 50 ps at SS; the
+ECO's count of clock pins over 62 ps at SS is 0. The routed database missed
+setup by 36.1 ps at SS (41 endpoints) and hold in shift by 15.7 ps at SS and
+13.3 ps at FF (one endpoint), with 138 slew or capacitance misses, about as
+the unsplit tree did before its routed ECO. Its first round of the routed ECO
+stopped in the router (runs/r14_clean.rst), so the clock slew at TT has not
+been judged by sign-off on a routed database with split leaves.

@@ -34,3 +34,6 @@ r13_clock,2026-12-21,8d1d09f,grt,-17.8,-38.2,15.0,0,,14471,81339,tree built from
 r13_clock,2026-12-21,8d1d09f,route,-32.1,-630.9,-12.5,0,0,14471,81339,detailed routing in 38 minutes to no violation; clock 327.9 ps and 47.3 ps at SS with the flow's extraction
 r12_flow,2026-12-21,8d1d09f,eco_route round 3,3.4,0.0,10.1,0,0,,77878,the chain's routed ECO stage met its targets in three rounds (499, 62 and 338 planned edits); clock unchanged
 s01_signoff,2026-12-21,a2fe625,signoff run 10,3.4,0.0,10.1,0,0,10131,77878,build/flow2; SIGNOFF FAIL with 29 passed and clocks failed (slew 62.3 ps at TT on one leaf)
+r14_clean,2026-12-21,e4abd29,grt,8.69,0.0,15.01,0,,14476,,clean chain from synthesis on eight threads; seven clock leaves split over 50 ps at SS; clock 329.6 ps and 37.0 ps at SS on the stage's SPEF
+r14_clean,2026-12-21,e4abd29,route,-36.1,-329.8,-15.7,0,0,14476,77757,detailed routing in 81 minutes to no violation; slowest leaf 47.2 ps at SS; clock 322.5 ps and 43.9 ps at SS with the flow's extraction
+r14_clean,2026-12-21,e4abd29,eco_route round 1,,,,,,,,631 edits made; the detailed router stopped with DRT-1231 on an unedited register's scan-enable pin

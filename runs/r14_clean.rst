@@ -1,0 +1,89 @@
+==========================================================
+Run r14_clean: the chain from a clean checkout, to round 1
+==========================================================
+
+1 Run
+=====
+
+Commit e4abd29 was cloned into an empty folder beside an empty build folder,
+and ``make signoff FLOW_THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` was
+started there at 07:50 UTC. For its first 28 minutes (synthesis to the tree)
+the CI sequence ran beside it at a lower priority, which lengthened those
+stages. The run stopped after 2 hours 24 minutes, in the first round of the
+routed ECO stage, with an error of the detailed router (section 3). No final
+database, GDS, hand-off view or sign-off run came of it.
+
+2 Stages
+========
+
+The stage times, from the chain's log and the times of the stages' files, and
+the figures that each stage's log gives (setup at SS and hold at FF after the
+stage's repair):
+
+=================================  ========  ====================================
+Stage                              Time (s)  Figures
+=================================  ========  ====================================
+synth                              148
+floorplan                          39
+scan                               3
+pdn                                102
+place                              221
+timing                             375       setup -2.51 ps, 54% utilization
+cts and cts_repair                 874       setup +2.07 ps, hold +14.94 ps
+grt                                1161      7 leaves split; setup +8.69 ps,
+                                             hold +15.01 ps
+route                              4836      no violation, 13.4 GB at peak
+eco_route round 0 (extraction,     341       setup -36.12 ps at SS (41
+timing of three modes at SS and              endpoints), hold -15.73 ps in
+FF, plans)                                   shift, 138 slew or capacitance
+                                             misses; 631 edits planned
+eco_route round 1 (edits and       555       stopped in the router
+routing)
+=================================  ========  ====================================
+
+The figures at global routing equal those of the same stage run last session
+on the tree of build/flow2 with the split (slowest leaf 49.4 ps, setup +8.69 ps,
+hold +15.01 ps), so the chain repeats at eight threads. Detailed routing took 81 minutes here against 38 to 53 minutes on the
+earlier machine for a tree of the same size. The clock at global routing and
+after detailed routing is given in runs/r13_clock.rst, section 7.
+
+3 The router's stop in round 1
+==============================
+
+Round 1 made the 631 planned edits (176 cells touched, 204 nets to route
+again, 439 Vt swaps), and the detailed router stopped in its first pass, at
+20% of the die:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_port1.port_data\[83\]_reg/SE does not have access point
+   Error: eco_route_apply.tcl, 172 DRT-1231
+
+The message comes from the router's set-up of a net's terminals in a routing
+window. The following was run on the same database and plan:
+
+- The register and its row neighbours (port_data[78] and hold2105, which abut
+  it) were not edited, no new cell lies within 20 um of it, and its scan-enable
+  net (69 loads, driven by a BUFx24) keeps its wires through the edits.
+- The pin's access points stored in the database, and those that
+  ``pin_access`` computes again after the edits, are equal (SE at 1.215, 0.081
+  um on M1).
+- The same round with the Vt swaps made after detailed routing instead of
+  before stopped with the same error at the same place.
+- The same round with ``detailed_route -no_pin_access`` stopped on guides not
+  connected to their nets and on an assertion in the router's pin-access
+  table, since the new cells then have no access points.
+
+The router gave no such error on the same plan script in the three rounds of
+the unsplit tree (runs/r12_flow.rst), and the cause inside the router was not
+found. No small case that shows it was made; the database and plan that show it
+are rebuilt by this run (build/flow/eco_route/round_1), and they need about
+2.5 hours of the chain.
+
+4 Not run
+=========
+
+Rounds 2 onward, the final stage, the GDS, the hand-off views, the own checks
+of the final database and the sign-off run. A clean ``make signoff`` has still
+not run to its end, so its wall time on eight threads is not known; the
+stages up to round 0 took 2 hours 24 minutes.

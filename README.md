@@ -70,14 +70,19 @@ Closed:
 
 Open:
 - Clock slew at TT on one leaf of 32 registers (62.3 ps against 60 ps) in run
-  10, the row in signoff/pending. The routed ECO now counts clock pins over its
-  bar, so it no longer stops with such a miss. A larger drive for the leaf made
-  it worse (runs/r13_clock.rst, section 6); the fix needs smaller leaves in the
-  bank channels or a second leaf, and routing again.
-- A clean `make signoff` from an empty build folder has not been run. Its stages
-  were run one at a time this session (tree to global routing by hand, detailed
-  routing, then the routed ECO stage and the final stages by make on that
-  database), and their times add up to about three hours on eight threads.
+  10, the row in signoff/pending. The global routing stage now splits every
+  leaf over 50 ps at SS on its own routes (commit e4abd29, seven leaves), and
+  after detailed routing of the chain from synthesis the slowest leaf is
+  47.2 ps at SS with the flow's extraction (runs/r13_clock.rst, section 7).
+  Sign-off has not yet judged a routed database with split leaves, so the row
+  stays.
+- A clean `make signoff` has not run to its end. The first, from an empty build
+  folder at commit e4abd29, built synthesis to detailed routing in 2 hours 9
+  minutes on eight threads and stopped in round 1 of the routed ECO on a router
+  error, `DRT-1231 ... does not have access point`, on a register that the
+  round did not edit (runs/r14_clean.rst, finding C8). The cause inside the
+  router is not found and no small case was made. Its wall time is therefore
+  not known.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
 - The router's read-back markers still cost two passes over the die in every
