@@ -8,8 +8,10 @@ Dundeen-CBC release notes
 Version 1.0 is the first commit at which a clean ``make signoff`` and
 ``signoff run --release`` both pass and ``make handoff`` has built the views
 below. It is not cut yet. The database of the last sign-off run (run 10 of the
-sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf, and
-the chain has not yet been run from an empty build folder.
+sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf. The
+first chain from an empty build folder (run r14_clean, commit e4abd29) stopped
+in round 1 of the routed ECO on a router error, so no clean run has reached a
+final database.
 
 2 Hand-off views
 ================
@@ -60,9 +62,12 @@ port slacks                                                   build/flow2
 ============
 
 - Clock slew at TT on one leaf of 32 registers, 62.3 ps against 60 ps. The
-  routed ECO now counts clock pins over its bar. A larger drive made that leaf
-  worse, so the fix needs smaller leaves or a second leaf, and routing again.
-- No clean ``make signoff`` from an empty build folder, and no ``--release`` run
-  on this database.
+  global routing stage now splits every leaf over 50 ps at SS, and after
+  detailed routing of the clean chain the slowest leaf is 47.2 ps at SS with
+  the flow's extraction; sign-off has not judged such a database yet.
+- No clean ``make signoff`` has run to its end: round 1 of the routed ECO stops
+  with ``DRT-1231`` on a register that it did not edit (finding C8 of the
+  design review), and no ``--release`` run has been made on a database of the
+  present clock tree.
 - The router's read-back markers force two passes over the die in every routed
   ECO round that adds wires (finding C5 of the design review).

@@ -183,6 +183,9 @@ ECO_SETUP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
 # Sign-off's limit is 60 ps at TT, and slews at SS came out only 7% above
 # those at TT on some leaf nets.
 ECO_CLOCK_SLEW_PS  ?= 62
+# Runs of the router again in one round, each after taking the wire of a net
+# whose pin the router found without an access point (DRT-1231)
+ECO_ACCESS_RETRIES ?= 8
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -166,8 +166,53 @@ puts "ECO: [expr {[llength $twins] / 2}] cells swapped to a Vt twin"
 
 # The router's first two passes sweep the whole die whatever changed, so a
 # round of Vt swaps alone, which keeps every wire, is not routed at all.
-if {![design_is_routed]} {
+#
+# Read back after routing, a wire that meets a scan-enable pin can leave the
+# router with no access point for that pin (DRT-1231 on registers that the
+# round did not edit; runs/r14_clean.rst, section 3), and the same round routes
+# past the pin once its net is routed again from its guides. So the nets of
+# the scan-enable pins lose their wires in any round that is routed, and a
+# pin that the router still names has its net's wire taken and the router
+# is run again, at most ECO_ACCESS_RETRIES times.
+proc wire_off {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { return 0 }
+  odb::dbWire_destroy [$net getWire]
+  return 1
+}
+
+proc route_once {} {
   detailed_route -output_drc $::env(ECO_OUT)/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+
+proc route_eco {block} {
+  set attempt 0
+  while 1 {
+    set log $::env(ECO_OUT)/droute_$attempt.log
+    set failed [catch { tee -file $log route_once } message]
+    if {!$failed} return
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {Pin (\S+) does not have access point} $text -> pin] || $attempt >= $::env(ECO_ACCESS_RETRIES)} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || ![wire_off [$iterm getNet]]} { error "$message on $pin, whose net has no wire to take" }
+    puts "ECO: no access point for $pin in the router, its net [[$iterm getNet] getName] is routed again"
+    incr attempt
+  }
+}
+
+if {![design_is_routed]} {
+  set scan_enable {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set scan_enable [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  set taken 0
+  dict for {name net} $scan_enable { incr taken [wire_off $net] }
+  puts "ECO: [dict size $scan_enable] scan-enable nets, $taken routed again"
+  route_eco $block
   if {![design_is_routed]} { error "the design has unrouted nets" }
 }
 
