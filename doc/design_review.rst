@@ -367,10 +367,13 @@ table.
        first pass, on a register that the round had not edited and whose access
        points are unchanged by the edits.
      - high
-     - Open. Vt swaps made after routing and ``-no_pin_access`` were tried on
-       the same database and plan and did not help; the cause inside the router
-       is not known, no small case was made, and no clean run has reached the
-       final database.
+     - The cause inside the router is not known and no small case was made.
+       Vt swaps after routing, more access points and ``-no_pin_access`` did
+       not help; taking the wire of the named pin's net routed past it, and the
+       next such pin was again a scan-enable pin. Each routed round now routes
+       every scan-enable net again from its guides and retries the router on
+       any pin that it still names (commit b55fd60). Open until a clean chain
+       reaches the final database with it.
      - Run r14_clean, section 3
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per

@@ -70,15 +70,29 @@ window. The following was run on the same database and plan:
   um on M1).
 - The same round with the Vt swaps made after detailed routing instead of
   before stopped with the same error at the same place.
-- The same round with ``detailed_route -no_pin_access`` stopped on guides not
-  connected to their nets and on an assertion in the router's pin-access
+- The same round with ``-min_access_points 6`` on the router, and with
+  ``pin_access`` run before ``detailed_route -no_pin_access``, stopped with
+  the same error at the same place.
+- The same round with ``detailed_route -no_pin_access`` alone stopped on guides
+  not connected to their nets and on an assertion in the router's pin-access
   table, since the new cells then have no access points.
+- The same round with the wire of the register's scan-enable net (net1690)
+  taken before routing routed past that register, and stopped at 40% of the
+  die with the same error on the scan-enable pin of another register that the
+  round had not edited (``u_bank2.g_set_group[4].lru_q[0][6]_reg/SE``).
 
 The router gave no such error on the same plan script in the three rounds of
 the unsplit tree (runs/r12_flow.rst), and the cause inside the router was not
 found. No small case that shows it was made; the database and plan that show it
 are rebuilt by this run (build/flow/eco_route/round_1), and they need about
 2.5 hours of the chain.
+
+Commit b55fd60 therefore takes the wires of every scan-enable net in each
+round that is routed, so that they are routed again from their guides, and a
+pin that the router still names loses its net's wire and the router runs
+again, at most ECO_ACCESS_RETRIES (8) times. The chain was continued at that
+commit on the same build folder: the keys of synthesis to detailed routing
+were unchanged, so only the routed ECO and the stages after it ran again.
 
 4 Not run
 =========
