@@ -372,8 +372,10 @@ table.
        not help; taking the wire of the named pin's net routed past it, and the
        next such pin was again a scan-enable pin. Each routed round now routes
        every scan-enable net again from its guides and retries the router on
-       any pin that it still names (commit b55fd60). Open until a clean chain
-       reaches the final database with it.
+       any pin that it still names (commit b55fd60). Continued on the clean
+       build, round 1 passed those pins and stopped once more, in the router's
+       third pass, on a scan-in pin; the retry restarts the router from its
+       first pass. Open until a clean chain reaches the final database.
      - Run r14_clean, section 3
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per

@@ -91,13 +91,29 @@ Commit b55fd60 therefore takes the wires of every scan-enable net in each
 round that is routed, so that they are routed again from their guides, and a
 pin that the router still names loses its net's wire and the router runs
 again, at most ECO_ACCESS_RETRIES (8) times. The chain was continued at that
-commit on the same build folder: the keys of synthesis to detailed routing
-were unchanged, so only the routed ECO and the stages after it ran again.
+commit on the same build folder from 12:06 UTC: the keys of synthesis to
+detailed routing were unchanged, so only the routed ECO and the stages after
+it ran again.
+
+Round 0 repeated its figures and its 631 edits. In round 1 the 156 scan-enable
+nets were routed again, and the router passed both registers of the trials
+(first pass in 22 minutes, 8,231 violations; 829 after the second pass). In its
+third pass, at 70% of the die, it stopped again with DRT-1231, this time on a
+scan-in pin (``u_lane3.d_top_plain[64]_reg/SI``, net _010443_). The retry took
+that net's wire and started the router again in the same session, which
+worked, but the router then starts again from its first pass, about 50
+minutes on this machine. The error is therefore not bound to scan-enable
+pins, and it can come in a later pass as well as the first; whether it needs
+wires read back from a routed database is not known, since the route stage,
+which routes from guides alone, never gave it.
 
 4 Not run
 =========
 
-Rounds 2 onward, the final stage, the GDS, the hand-off views, the own checks
-of the final database and the sign-off run. A clean ``make signoff`` has still
-not run to its end, so its wall time on eight threads is not known; the
-stages up to round 0 took 2 hours 24 minutes.
+When these records were written (13:10 UTC) the router of round 1 was running
+again after its one retry. Round 1's timing, any later round, the final stage,
+the GDS, the hand-off views, the own checks of the final database and the
+sign-off run have not run on this tree. A clean ``make signoff`` has not run
+to its end, so its wall time on eight threads is not known. Synthesis to the
+end of round 0 took 2 hours 15 minutes (07:50 to 10:05 UTC); round 1 had taken
+55 minutes to its first stop and, continued, more than an hour.

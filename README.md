@@ -79,10 +79,14 @@ Open:
 - A clean `make signoff` has not run to its end. The first, from an empty build
   folder at commit e4abd29, built synthesis to detailed routing in 2 hours 9
   minutes on eight threads and stopped in round 1 of the routed ECO on a router
-  error, `DRT-1231 ... does not have access point`, on a register that the
-  round did not edit (runs/r14_clean.rst, finding C8). The cause inside the
-  router is not found and no small case was made. Its wall time is therefore
-  not known.
+  error, `DRT-1231 ... does not have access point`, on the scan-enable pin of a
+  register that the round did not edit (runs/r14_clean.rst, finding C8). Commit
+  b55fd60 routes the scan-enable nets again in each routed round and retries
+  the router on a pin that it names; continued on that build, round 1 passed
+  those pins and stopped once more on a scan-in pin in the router's third
+  pass, and its retry restarts the router from its first pass. The cause inside
+  the router is not found and no small case was made. The wall time of a clean
+  `make signoff` is therefore not known.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
 - The router's read-back markers still cost two passes over the die in every
