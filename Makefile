@@ -117,7 +117,7 @@ KIT := PLATFORM_DIR FLOW_VT FLOW_MACROS
 ECO_SETTINGS := ECO_ROUTE_ROUNDS ECO_SETUP_TARGET ECO_HOLD_TARGET ECO_HOLD_MARGIN ECO_HOLD_DELAY_PS ECO_HOLD_BUFFER \
                 ECO_SLEW_BUFFER ECO_CLOCK_SLEW_PS ECO_SETUP_MARGIN ECO_SETUP_WIRE_PS ECO_SETUP_BUFFER ECO_ACCESS_RETRIES \
                 ROUTE_ITERATIONS SIGNAL_LAYERS CLOCK_LAYERS MBIST_SELECT_PIN EXTRACT_VIA_OHMS EXTRACT_RULES_SS EXTRACT_RULES_FF
-ECO_SCRIPTS  := flow/eco_route.tcl flow/eco_route_apply.tcl flow/extract.tcl flow/corners.tcl flow/load.tcl \
+ECO_SCRIPTS  := flow/eco_route.tcl flow/eco_route_apply.tcl flow/drc_count.tcl flow/extract.tcl flow/corners.tcl flow/load.tcl \
                 $(foreach mode,$(MODES),constraints/$(mode).sdc)
 
 # The GDS is streamed by KLayout from the final DEF and the kit's cell layouts.

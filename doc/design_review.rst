@@ -374,8 +374,12 @@ table.
        every scan-enable net again from its guides and retries the router on
        any pin that it still names (commit b55fd60). Continued on the clean
        build, round 1 passed those pins and stopped once more, in the router's
-       third pass, on a scan-in pin; the retry restarts the router from its
-       first pass. Open until a clean chain reaches the final database.
+       third pass, on a scan-in pin; the retry restarted the router from its
+       first pass, and the round ended with 403 violations, 76 of whose 184
+       nets are scan-enable nets. The scan-enable reroute is taken out again,
+       the retry on the named net alone is kept, and a routed round whose
+       router leaves a violation now fails. Open until a clean chain reaches
+       the final database.
      - Run r14_clean, section 3
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per

@@ -167,13 +167,13 @@ puts "ECO: [expr {[llength $twins] / 2}] cells swapped to a Vt twin"
 # The router's first two passes sweep the whole die whatever changed, so a
 # round of Vt swaps alone, which keeps every wire, is not routed at all.
 #
-# Read back after routing, a wire that meets a scan-enable pin can leave the
-# router with no access point for that pin (DRT-1231 on registers that the
-# round did not edit; runs/r14_clean.rst, section 3), and the same round routes
-# past the pin once its net is routed again from its guides. So the nets of
-# the scan-enable pins lose their wires in any round that is routed, and a
-# pin that the router still names has its net's wire taken and the router
-# is run again, at most ECO_ACCESS_RETRIES times.
+# The router can stop with no access point for a pin of a cell that the round
+# did not edit (DRT-1231; runs/r14_clean.rst, section 3), and it routes past
+# that pin once the pin's net is routed again from its guides. So a pin that
+# the router names has its net's wire taken and the router is run again, at
+# most ECO_ACCESS_RETRIES times. Taking the wires of every scan-enable net
+# beforehand left 403 violations that the router did not clear, so it is not
+# done. A round whose router leaves a violation fails.
 proc wire_off {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { return 0 }
   odb::dbWire_destroy [$net getWire]
@@ -203,17 +203,12 @@ proc route_eco {block} {
   }
 }
 
+source flow/drc_count.tcl
 if {![design_is_routed]} {
-  set scan_enable {}
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set scan_enable [[$iterm getNet] getName] [$iterm getNet] }
-  }
-  set taken 0
-  dict for {name net} $scan_enable { incr taken [wire_off $net] }
-  puts "ECO: [dict size $scan_enable] scan-enable nets, $taken routed again"
   route_eco $block
   if {![design_is_routed]} { error "the design has unrouted nets" }
+  set left [drc_count $::env(ECO_OUT)/drc.rpt]
+  if {$left} { error "the router left $left violations ($::env(ECO_OUT)/drc.rpt)" }
 }
 
 write_db $::env(ECO_OUT)/$::env(FLOW_TOP).odb

@@ -107,13 +107,41 @@ pins, and it can come in a later pass as well as the first; whether it needs
 wires read back from a routed database is not known, since the route stage,
 which routes from guides alone, never gave it.
 
+The second run of the router finished round 1 (8,635 violations after its
+first pass, 1,236, 676, 404, then 403 from its fifth pass to its 64th) and
+left 403 violations: 213 recheck markers, 55 end-of-line keep-outs, 53 metal
+spacing, 47 shorts (66 of the markers against VSS or VDD), 26 cut spacing,
+8 end-of-line spacing and one cut short. Of the 184 signal nets that the
+markers name, 76 are scan-enable nets, so the scan-enable nets routed again
+from their guides of the global routing stage, in a die that is otherwise
+routed, are the likeliest source. The routed ECO stage does not read the
+router's violations, and it went on to time round 1 (setup -14.22 ps at SS on
+2 endpoints, hold +10.09 ps at FF, 8 slew or capacitance misses, no clock pin
+over its bar) and to plan round 2 (43 edits). The run was stopped there at
+14:02 UTC, since a database with router violations cannot be signed off.
+
 4 Not run
 =========
 
-When these records were written (13:10 UTC) the router of round 1 was running
-again after its one retry. Round 1's timing, any later round, the final stage,
-the GDS, the hand-off views, the own checks of the final database and the
-sign-off run have not run on this tree. A clean ``make signoff`` has not run
-to its end, so its wall time on eight threads is not known. Synthesis to the
-end of round 0 took 2 hours 15 minutes (07:50 to 10:05 UTC); round 1 had taken
-55 minutes to its first stop and, continued, more than an hour.
+Round 2 onward, the final stage, the GDS, the hand-off views, the own checks of
+the final database and the sign-off run have not run on this tree. A clean
+``make signoff`` has not run to its end, so its wall time on eight threads is
+not known. Synthesis to the end of round 0 took 2 hours 15 minutes (07:50 to
+10:05 UTC); round 1 took 55 minutes to its first stop and, continued at commit
+b55fd60, 1 hour 37 minutes with the retry (12:06 to 13:43 UTC, round 0 again
+included).
+
+5 What this leaves
+==================
+
+Taking the wires of all scan-enable nets before routing, as commit b55fd60
+did, is not a fix: it leaves violations that the router does not clear, and
+the next commit takes it out again. The retry in the same session is kept: it
+restarts the router, from its first pass, after taking only the named pin's
+net's wire. A routed round now also fails when the router's report
+(drc.rpt) holds a violation, so that a round like this one stops the stage;
+``flow/drc_count.tcl`` counted 403 in round 1's report, 0 in the route stage's
+report of the same build, and gave an error for a missing report. Neither
+change has run in a routed round yet. A way not yet tried is a round routed
+from new global routes of every net, as the route stage routes, which never
+gave the error.

@@ -37,4 +37,4 @@ s01_signoff,2026-12-21,a2fe625,signoff run 10,3.4,0.0,10.1,0,0,10131,77878,build
 r14_clean,2026-12-21,e4abd29,grt,8.69,0.0,15.01,0,,14476,,clean chain from synthesis on eight threads; seven clock leaves split over 50 ps at SS; clock 329.6 ps and 37.0 ps at SS on the stage's SPEF
 r14_clean,2026-12-21,e4abd29,route,-36.1,-329.8,-15.7,0,0,14476,77757,detailed routing in 81 minutes to no violation; slowest leaf 47.2 ps at SS; clock 322.5 ps and 43.9 ps at SS with the flow's extraction
 r14_clean,2026-12-21,e4abd29,eco_route round 1,,,,,,,,631 edits made; the detailed router stopped with DRT-1231 on an unedited register's scan-enable pin
-r14_clean,2026-12-21,b55fd60,eco_route round 1,,,,,,,,continued on the same build; 156 scan-enable nets routed again; past the first two DRT-1231 pins; stopped again in the router's third pass on a scan-in pin and retried
+r14_clean,2026-12-21,b55fd60,eco_route round 1,-14.22,-25.41,10.09,,403,,,continued on the same build; 156 scan-enable nets routed again; one DRT-1231 retry on a scan-in pin; router left 403 violations (76 of 184 nets scan-enable); run stopped at round 2

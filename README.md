@@ -81,12 +81,14 @@ Open:
   minutes on eight threads and stopped in round 1 of the routed ECO on a router
   error, `DRT-1231 ... does not have access point`, on the scan-enable pin of a
   register that the round did not edit (runs/r14_clean.rst, finding C8). Commit
-  b55fd60 routes the scan-enable nets again in each routed round and retries
+  b55fd60 routed the scan-enable nets again in each routed round and retried
   the router on a pin that it names; continued on that build, round 1 passed
-  those pins and stopped once more on a scan-in pin in the router's third
-  pass, and its retry restarts the router from its first pass. The cause inside
-  the router is not found and no small case was made. The wall time of a clean
-  `make signoff` is therefore not known.
+  those pins, stopped once more on a scan-in pin, and with the retry ended with
+  403 router violations, 76 of whose 184 nets are scan-enable nets. The
+  scan-enable reroute is taken out again, the retry on the named net is kept,
+  and a routed round whose router leaves a violation now fails; neither has
+  run in a routed round yet. The cause inside the router is not found and no small case was
+  made. The wall time of a clean `make signoff` is therefore not known.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
 - The router's read-back markers still cost two passes over the die in every
