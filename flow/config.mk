@@ -186,6 +186,12 @@ ECO_CLOCK_SLEW_PS  ?= 62
 # Runs of the router again in one round, each after taking the wire of a net
 # whose pin the router found without an access point (DRT-1231)
 ECO_ACCESS_RETRIES ?= 8
+# Nets that a routed round routes again in detail: all (every wire is taken
+# and each net is routed from its global route, as in the route stage) or
+# touched (only the nets of edited cells). With touched, the router stopped
+# on pins of cells that the round had not edited (DRT-1231) and took longer
+# with its retries than the route stage takes for every net (runs/r14_clean.rst).
+ECO_REROUTE        ?= all
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -203,8 +203,19 @@ proc route_eco {block} {
   }
 }
 
+# With ECO_REROUTE = all, a round that has anything to route takes every
+# net's wire, and the router routes the whole die from the global routes kept
+# in the database, as the route stage does; that stage never met DRT-1231.
+if {$::env(ECO_REROUTE) ni {all touched}} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not all or touched"
+}
 source flow/drc_count.tcl
 if {![design_is_routed]} {
+  if {$::env(ECO_REROUTE) eq "all"} {
+    set taken 0
+    foreach net [$block getNets] { incr taken [wire_off $net] }
+    puts "ECO: the wires of $taken more nets are taken, every net is routed again"
+  }
   route_eco $block
   if {![design_is_routed]} { error "the design has unrouted nets" }
   set left [drc_count $::env(ECO_OUT)/drc.rpt]
