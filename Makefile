@@ -236,14 +236,29 @@ extract = $(call logged,$(2)/extract_SS.log,EXTRACT_DB=$(1) EXTRACT_RULES=$(EXTR
 # extraction, made and routed again into the next round's folder. The stage
 # fails when a round misses the targets with no edit left to plan, or after
 # ECO_ROUTE_ROUNDS rounds of edits.
+#
+# A stopped stage resumes. rounds.key is the key that the round folders were
+# made under, and with another key every round is made again. A round whose
+# next round has its figures is kept whole; a round with its own figures
+# keeps its extraction and timing and plans again; any other round is made
+# from its start. A round's figures are complete when they hold every mode at
+# both corners.
+ECO_FIGURES = { [ -f $(1)/figures.txt ] && [ "$$(grep -c '^met ' $(1)/figures.txt)" = $(words $(MODES) $(MODES)) ]; }
+
 $(call STAGE_DB,eco_route): $(FLOW_OUT)/eco_route/key
-	rm -rf $(@D)/round_* $(@D)/figures.txt
+	if ! cmp -s $< $(@D)/rounds.key; then rm -rf $(@D)/round_* $(@D)/rounds.key; fi
+	rm -f $(@D)/figures.txt
 	mkdir -p $(@D)/round_0
-	ln -s $(abspath $(call STAGE_DB,route)) $(@D)/round_0/$(FLOW_TOP).odb
+	ln -sfn $(abspath $(call STAGE_DB,route)) $(@D)/round_0/$(FLOW_TOP).odb
+	cp $< $(@D)/rounds.key
 	for round in $$(seq 0 $(ECO_ROUTE_ROUNDS)); do \
-	  folder=$(@D)/round_$$round; \
-	  $(call extract,$$folder/$(FLOW_TOP).odb,$$folder) || exit 1; \
-	  $(call time_corners,$$folder/$(FLOW_TOP).odb,$$folder,extraction,$$folder) || exit 1; \
+	  folder=$(@D)/round_$$round; next=$(@D)/round_$$((round + 1)); \
+	  if $(call ECO_FIGURES,$$next); then echo "eco_route: round $$round kept"; continue; fi; \
+	  if ! $(call ECO_FIGURES,$$folder); then \
+	    $(call extract,$$folder/$(FLOW_TOP).odb,$$folder) || exit 1; \
+	    $(call time_corners,$$folder/$(FLOW_TOP).odb,$$folder,extraction,$$folder) || exit 1; \
+	    $(call ECO_FIGURES,$$folder) || { echo "eco_route: $$folder/figures.txt is incomplete"; exit 1; }; \
+	  fi; \
 	  if ! grep -q "^met  *no" $$folder/figures.txt; then \
 	    echo "eco_route: targets met in round $$round"; cp $$folder/figures.txt $(@D)/figures.txt; \
 	    cp -L $$folder/$(FLOW_TOP).odb $@; exit 0; \
@@ -253,7 +268,7 @@ $(call STAGE_DB,eco_route): $(FLOW_OUT)/eco_route/key
 	  if [ $$round = $(ECO_ROUTE_ROUNDS) ] || ! grep -q . $$folder/plan_*.txt; then \
 	    echo "eco_route: targets missed in round $$round"; cat $$folder/figures.txt; exit 1; \
 	  fi; \
-	  next=$(@D)/round_$$((round + 1)); mkdir -p $$next; \
+	  rm -rf $$next; mkdir -p $$next; \
 	  $(call logged,$$next/apply.log,ECO_BASE=$$folder/$(FLOW_TOP).odb ECO_PLAN_DIR=$$folder \
 	    ECO_OUT=$$next $(OPENROAD) flow/eco_route_apply.tcl) || exit 1; \
 	done
