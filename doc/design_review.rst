@@ -331,8 +331,12 @@ table.
        new and resized cells are routed again. The cause of the read-back
        markers is not found, so a rerouting round still costs two passes over
        the die. A router crash met while holding untouched nets as special wires
-       is kept as a test case.
-     - Run r12_flow, section 4; tests/cases/router_special_nets.tcl
+       is kept as a test case. Since commit af4f52f a round that has anything
+       to route routes every net again from its global route (ECO_REROUTE =
+       all, finding C8), 71 to 81 minutes of the router on this machine; this
+       item is open.
+     - Run r12_flow, section 4; tests/cases/router_special_nets.tcl; run
+       r14_clean, section 6
    * - C6
      - Stages restarted by file dates and a settings file. A checkout or a
        touch of a script redid its stage and all after it, and a database copied
@@ -378,9 +382,17 @@ table.
        first pass, and the round ended with 403 violations, 76 of whose 184
        nets are scan-enable nets. The scan-enable reroute is taken out again,
        the retry on the named net alone is kept, and a routed round whose
-       router leaves a violation now fails. Open until a clean chain reaches
-       the final database.
-     - Run r14_clean, section 3
+       router leaves a violation now fails. Since commit af4f52f every net's
+       wire is taken in a round that routes (ECO_REROUTE = all), and the router
+       routes the whole die from the global routes, as the route stage does:
+       rounds 1 and 2 of the clean chain routed so with no DRT-1231 and no
+       violation left, 79 to 91 minutes a round, and round 2 met setup and hold
+       (+7.16 ps at SS, +10.10 ps at FF). Each round then moves the wires of
+       nets that it did not edit: 18 scan-enable pins of one net went over
+       their slew limit at FF in round 2. The stopped stage now resumes from its
+       last timed round (commit 836feee). Open until the chain reaches the
+       final database.
+     - Run r14_clean, sections 3, 6 and 7
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

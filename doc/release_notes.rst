@@ -9,9 +9,8 @@ Version 1.0 is the first commit at which a clean ``make signoff`` and
 ``signoff run --release`` both pass and ``make handoff`` has built the views
 below. It is not cut yet. The database of the last sign-off run (run 10 of the
 sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf. The
-first chain from an empty build folder (run r14_clean, commit e4abd29) stopped
-in round 1 of the routed ECO on a router error, so no clean run has reached a
-final database.
+first chain from an empty build folder (run r14_clean, commit e4abd29, continued
+at af4f52f) has not yet reached a final database.
 
 2 Hand-off views
 ================
@@ -65,9 +64,12 @@ port slacks                                                   build/flow2
   global routing stage now splits every leaf over 50 ps at SS, and after
   detailed routing of the clean chain the slowest leaf is 47.2 ps at SS with
   the flow's extraction; sign-off has not judged such a database yet.
-- No clean ``make signoff`` has run to its end: round 1 of the routed ECO stops
-  with ``DRT-1231`` on a register that it did not edit (finding C8 of the
-  design review), and no ``--release`` run has been made on a database of the
-  present clock tree.
-- The router's read-back markers force two passes over the die in every routed
-  ECO round that adds wires (finding C5 of the design review).
+- No clean ``make signoff`` has run to its end. Round 1 of the routed ECO
+  stopped with ``DRT-1231`` on a register that it did not edit (finding C8 of
+  the design review); each round now routes every net again, and rounds 1 and
+  2 of the clean chain routed with no violation, but round 2 left 18 pins over
+  their slew limit at FF. No ``--release`` run has been made on a database of
+  the present clock tree.
+- Each routed ECO round that has anything to route routes the whole die again,
+  71 to 81 minutes of the router on this machine (finding C5 of the design
+  review).

@@ -1,6 +1,6 @@
-==========================================================
-Run r14_clean: the chain from a clean checkout, to round 1
-==========================================================
+==============================================
+Run r14_clean: the chain from a clean checkout
+==============================================
 
 1 Run
 =====
@@ -144,4 +144,108 @@ net's wire. A routed round now also fails when the router's report
 report of the same build, and gave an error for a missing report. Neither
 change has run in a routed round yet. A way not yet tried is a round routed
 from new global routes of every net, as the route stage routes, which never
-gave the error.
+gave the error; section 6 runs it.
+
+6 Rounds routed from the global routes (commit af4f52f)
+=======================================================
+
+Commit af4f52f adds ECO_REROUTE (flow/config.mk), by default ``all``: a routed
+round that has anything to route takes the wire of every net, and the router
+routes the whole die from the global routes kept in the database, as the route
+stage does. The retry on a named pin is kept. The chain was continued at that
+commit on the same build folder from 14:38 UTC; the keys of synthesis to
+detailed routing were unchanged, so the routed ECO and the stages after it ran
+again.
+
+Round 0 repeated its figures and its 631 edits. Round 1 made them (176 cells
+touched, 439 Vt swaps), took the wires of the other 78,842 nets, and the router
+routed the die in 5 passes with no DRT-1231 and no violation left:
+
+=====  ==========  ==========
+Pass   Violations  Time (min)
+=====  ==========  ==========
+0      30,448      26.8
+1      5,141       25.9
+2      3,812       19.1
+3      110         8.1
+4      0           0.8
+=====  ==========  ==========
+
+The router took 81 minutes (pin access 8 minutes before it), the whole round
+91 minutes (5,478 s), against 81 minutes for the route stage. Round 1 timed
+on its own extraction:
+
+=======  ======  ========  =========  ========  ==========
+Mode     Corner  Setup     Failing    Hold      Electrical
+=======  ======  ========  =========  ========  ==========
+func     SS      -10.50    2          +32.32    40
+func     FF                           +10.12    28
+mbist    SS      -10.50    2          +32.32    40
+mbist    FF                           +10.12    28
+shift    SS      +2276.90  0          +32.32    40
+shift    FF                           +10.12    28
+=======  ======  ========  =========  ========  ==========
+
+The two setup misses end at ``u_bank1.miss_state[5]_reg`` and ``[3]``. Of the
+44 pins over their slew limit at SS, 31 are the scan-enable pins of
+``u_bank2.dirty_set`` behind one repair buffer (368 ps against 320), which the
+route of round 1 made longer than the route stage's. No clock pin is over its
+bar. Round 2 planned 99 edits (69 resizes, 18 isolating buffers, 7 rewires,
+4 buffers after a driver, one split of a buffer's loads).
+
+``scripts/check_clock.py`` on round 1's database and extraction gave 280.1 to
+323.6 ps at SS (skew 43.5 ps) and 180.3 to 212.2 ps at FF (skew 31.9 ps), the
+macros from 295.7 to 317.0 ps at SS, an SLVT share of 2.4% of 77,874 cells,
+PASS. The slowest clock leaf is 45.9 ps at SS (clknet_leaf_516), and no leaf
+is over 50 ps of 515.
+
+Round 2 made 99 edits (35 cells touched, 57 Vt swaps) and routed the die again
+in 71 minutes of the router (29,808, 5,005, 3,832, 132, 9 and 0 violations
+after its six passes), the round in 79 minutes (4,761 s):
+
+=======  ======  ========  =========  ========  ==========
+Mode     Corner  Setup     Failing    Hold      Electrical
+=======  ======  ========  =========  ========  ==========
+func     SS      +7.16     0          +31.79    0
+func     FF                           +10.10    18
+mbist    SS      +7.16     0          +31.79    0
+mbist    FF                           +10.10    18
+shift    SS      +2276.88  0          +31.79    0
+shift    FF                           +10.10    18
+=======  ======  ========  =========  ========  ==========
+
+Setup, hold and every pin at SS now meet, but 18 scan-enable pins read over
+their slew limit at FF, all on one net of 86 loads (net1631, a BUFx24 that
+repair put in during placement, at 125, 11 um). Timed one corner a session on
+round 2's extraction, the driver's output slew is 79.2 ps at SS and 21.4 ps at
+FF, and the far load ``u_tt_port.fill_data[46]_reg/SE`` reads 317.3 ps at SS
+and 330.1 ps at FF against 320 ps, so the load's slew comes from the wire and
+is larger at FF than at SS. The net's route changed in round 2, since the round
+routes every net again. Round 3 planned 17 edits (13 resizes, 3 isolating
+buffers, one split of net1631's loads) and was routing at 18:30 UTC.
+
+``scripts/check_clock.py`` on round 2's database gave 280.2 to 324.5 ps at SS
+(skew 44.3 ps) and 180.5 to 212.6 ps at FF (skew 32.1 ps), the macros from
+296.5 to 317.9 ps at SS, SLVT 2.5% of 77,897 cells, PASS; the slowest leaf is
+46.0 ps at SS, none over 50 ps.
+
+7 Rounds that resume (commit 836feee)
+=====================================
+
+The routed ECO stage used to empty its round folders whenever it started, so a
+chain stopped in round 3 would have made rounds 0 to 2 again, about four hours
+on this machine. From commit 836feee the stage keeps ``rounds.key``, the key
+that its rounds were made under, beside them. With the same key, a round whose
+next round has complete figures (every mode at both corners) is kept, a round
+with complete figures of its own is planned again from them, and any other
+round is made from its start; with another key every round is made again. The
+recipe was run with a stand-in for OpenROAD that writes each step's files: a
+chain stopped in round 2's edits resumed at round 1's plan and met in round 3;
+a changed key made every round again; round 1's figures cut short made round
+0's plan and edits again; and a stand-in that failed in round 2's edits failed
+the stage.
+
+The chain of this run was started before that commit, under the same key, so
+its ``rounds.key`` was copied from the stage's key once by hand
+(``build/flow/eco_route/rounds.key``, 18:14 UTC), so that a stop in round 3 or
+later keeps rounds 0 to 2.

@@ -38,3 +38,5 @@ r14_clean,2026-12-21,e4abd29,grt,8.69,0.0,15.01,0,,14476,,clean chain from synth
 r14_clean,2026-12-21,e4abd29,route,-36.1,-329.8,-15.7,0,0,14476,77757,detailed routing in 81 minutes to no violation; slowest leaf 47.2 ps at SS; clock 322.5 ps and 43.9 ps at SS with the flow's extraction
 r14_clean,2026-12-21,e4abd29,eco_route round 1,,,,,,,,631 edits made; the detailed router stopped with DRT-1231 on an unedited register's scan-enable pin
 r14_clean,2026-12-21,b55fd60,eco_route round 1,-14.22,-25.41,10.09,,403,,,continued on the same build; 156 scan-enable nets routed again; one DRT-1231 retry on a scan-in pin; router left 403 violations (76 of 184 nets scan-enable); run stopped at round 2
+r14_clean,2026-12-21,af4f52f,eco_route round 1,-10.50,-18.27,10.12,,0,,77874,631 edits; every net routed again from its global route in 81 minutes with no DRT-1231; 40 slew misses at SS and 28 at FF; clock 323.6 ps and 43.5 ps at SS
+r14_clean,2026-12-21,af4f52f,eco_route round 2,7.16,0.00,10.10,,0,,77897,99 edits; every net routed again in 71 minutes; setup and hold met; 18 scan-enable pins of one net over 320 ps slew at FF only; clock 324.5 ps and 44.3 ps at SS

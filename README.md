@@ -73,26 +73,28 @@ Open:
   10, the row in signoff/pending. The global routing stage now splits every
   leaf over 50 ps at SS on its own routes (commit e4abd29, seven leaves), and
   after detailed routing of the chain from synthesis the slowest leaf is
-  47.2 ps at SS with the flow's extraction (runs/r13_clock.rst, section 7).
+  47.2 ps at SS with the flow's extraction (runs/r13_clock.rst, section 7),
+  and 46.0 ps after round 2 of the routed ECO (runs/r14_clean.rst, section 6).
   Sign-off has not yet judged a routed database with split leaves, so the row
   stays.
-- A clean `make signoff` has not run to its end. The first, from an empty build
-  folder at commit e4abd29, built synthesis to detailed routing in 2 hours 9
-  minutes on eight threads and stopped in round 1 of the routed ECO on a router
-  error, `DRT-1231 ... does not have access point`, on the scan-enable pin of a
-  register that the round did not edit (runs/r14_clean.rst, finding C8). Commit
-  b55fd60 routed the scan-enable nets again in each routed round and retried
-  the router on a pin that it names; continued on that build, round 1 passed
-  those pins, stopped once more on a scan-in pin, and with the retry ended with
-  403 router violations, 76 of whose 184 nets are scan-enable nets. The
-  scan-enable reroute is taken out again, the retry on the named net is kept,
-  and a routed round whose router leaves a violation now fails; neither has
-  run in a routed round yet. The cause inside the router is not found and no small case was
-  made. The wall time of a clean `make signoff` is therefore not known.
+- A clean `make signoff` has not run to its end. The chain from an empty build
+  folder (commit e4abd29, continued at af4f52f and 836feee on the same folder,
+  runs/r14_clean.rst) built synthesis to detailed routing in 2 hours 9 minutes
+  on eight threads. The incremental router of round 1 of the routed ECO
+  stopped on `DRT-1231 ... does not have access point` on pins of cells that
+  the round did not edit (finding C8). A round now routes every net again from
+  its global route (ECO_REROUTE = all): rounds 1 and 2 routed with no violation
+  in 79 to 91 minutes each, and round 2 met setup (+7.16 ps at SS) and hold
+  (+10.10 ps at FF) with the flow's extraction, but left 18 scan-enable pins of
+  one net over their slew limit at FF, so round 3 runs. The final stage,
+  hand-off views and sign-off run of this chain have not run, and the wall
+  time of a clean `make signoff` on this machine is above five hours (three
+  rounds that reroute the die take about 4.5 hours after 2.3 hours to round
+  0). The stage now resumes from its last timed round after a stop.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
-- The router's read-back markers still cost two passes over the die in every
-  routed ECO round that adds wires; their cause is not found (finding C5).
+- Each routed ECO round that has anything to route routes the whole die again
+  (finding C5); only nets that a round edits should be routed again.
 - Setup margin at sign-off is 3.4 ps (finding C7).
 
 ## Use
