@@ -179,19 +179,21 @@ ECO_SLEW_BUFFER    ?= BUFx4f_ASAP7_75t_L
 # out.
 ECO_SETUP_WIRE_PS  ?= 8
 ECO_SETUP_BUFFER   ?= BUFx4f_ASAP7_75t_SL
+# Slew in ps above which a pin's driver gets an edit, at either corner. The
+# kit's limit is 320 ps. Every round that routed the die again put pins that
+# had met the limit over it (runs/r14_clean.rst, section 6).
+ECO_SLEW_PLAN_PS   ?= 290
 # Clock slew in ps at SS above which a leaf driver moves to its registers.
 # Sign-off's limit is 60 ps at TT, and slews at SS came out only 7% above
 # those at TT on some leaf nets.
 ECO_CLOCK_SLEW_PS  ?= 62
-# Runs of the router again in one round, each after taking the wire of a net
-# whose pin the router found without an access point (DRT-1231)
-ECO_ACCESS_RETRIES ?= 8
-# Nets that a routed round routes again in detail: all (every wire is taken
-# and each net is routed from its global route, as in the route stage) or
-# touched (only the nets of edited cells). With touched, the router stopped
-# on pins of cells that the round had not edited (DRT-1231) and took longer
-# with its retries than the route stage takes for every net (runs/r14_clean.rst).
-ECO_REROUTE        ?= all
+# Nets that a routed round routes again in detail: touched (the nets of
+# edited cells; should the router stop on a pin without access point,
+# DRT-1231, every net is routed again) or all (every wire is taken and each
+# net is routed from its global route, as in the route stage). Routing all
+# took 71 to 81 minutes a round and moved the slews and slack of nets that the
+# round had not edited (runs/r14_clean.rst, section 6).
+ECO_REROUTE        ?= touched
 
 # ----------------------------------------------------------------------------
 # Final database

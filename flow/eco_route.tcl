@@ -131,10 +131,17 @@ proc faster {master} {
 # either corner takes the next drive. A flop or a logic cell without one gets
 # a buffer at its output, and a buffer of the largest drive hands the half of
 # its loads furthest from it to a second buffer of its own kind.
+#
+# Each round that routes moves the wires of nets that it did not edit, and
+# with them their slews by a few ps, so every pin over ECO_SLEW_PLAN_PS, a
+# little under the kit's limit, counts here too: the limit of the whole design
+# is lowered to it for this report alone, and the lower of it and a pin's own
+# limit applies.
 set sizes   {}
 set buffers {}
 set splits  {}
 set report $::env(ECO_PLAN_DIR)/electrical.rpt
+set_max_transition $::env(ECO_SLEW_PLAN_PS) [current_design]
 report_check_types -max_slew -max_capacitance -violators > $report
 set handle [open $report]
 while {[gets $handle line] >= 0} {

@@ -167,56 +167,48 @@ puts "ECO: [expr {[llength $twins] / 2}] cells swapped to a Vt twin"
 # The router's first two passes sweep the whole die whatever changed, so a
 # round of Vt swaps alone, which keeps every wire, is not routed at all.
 #
-# The router can stop with no access point for a pin of a cell that the round
-# did not edit (DRT-1231; runs/r14_clean.rst, section 3), and it routes past
-# that pin once the pin's net is routed again from its guides. So a pin that
-# the router names has its net's wire taken and the router is run again, at
-# most ECO_ACCESS_RETRIES times. Taking the wires of every scan-enable net
-# beforehand left 403 violations that the router did not clear, so it is not
-# done. A round whose router leaves a violation fails.
+# With ECO_REROUTE = touched only the nets of the round's edits are routed
+# again. The router can then stop with no access point for a pin of a cell
+# that the round did not edit (DRT-1231; runs/r14_clean.rst, section 3), and
+# once that pin's net was routed again it stopped on another. So on that
+# error every net's wire is taken and the router runs once more, routing the
+# whole die from the global routes kept in the database, as the route stage
+# does, which never met the error. ECO_REROUTE = all does so from the start.
+# A round whose router leaves a violation fails.
+if {$::env(ECO_REROUTE) ni {all touched}} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not all or touched"
+}
+
 proc wire_off {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} { return 0 }
   odb::dbWire_destroy [$net getWire]
   return 1
 }
 
+proc all_wires_off {block} {
+  set taken 0
+  foreach net [$block getNets] { incr taken [wire_off $net] }
+  puts "ECO: the wires of $taken more nets are taken, every net is routed again"
+}
+
 proc route_once {} {
   detailed_route -output_drc $::env(ECO_OUT)/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
-proc route_eco {block} {
-  set attempt 0
-  while 1 {
-    set log $::env(ECO_OUT)/droute_$attempt.log
-    set failed [catch { tee -file $log route_once } message]
-    if {!$failed} return
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    if {![regexp {Pin (\S+) does not have access point} $text -> pin] || $attempt >= $::env(ECO_ACCESS_RETRIES)} {
-      error $message
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || ![wire_off [$iterm getNet]]} { error "$message on $pin, whose net has no wire to take" }
-    puts "ECO: no access point for $pin in the router, its net [[$iterm getNet] getName] is routed again"
-    incr attempt
-  }
-}
-
-# With ECO_REROUTE = all, a round that has anything to route takes every
-# net's wire, and the router routes the whole die from the global routes kept
-# in the database, as the route stage does; that stage never met DRT-1231.
-if {$::env(ECO_REROUTE) ni {all touched}} {
-  error "ECO_REROUTE is $::env(ECO_REROUTE), not all or touched"
-}
 source flow/drc_count.tcl
 if {![design_is_routed]} {
-  if {$::env(ECO_REROUTE) eq "all"} {
-    set taken 0
-    foreach net [$block getNets] { incr taken [wire_off $net] }
-    puts "ECO: the wires of $taken more nets are taken, every net is routed again"
+  if {$::env(ECO_REROUTE) eq "all"} { all_wires_off $block }
+  if {[catch { tee -file $::env(ECO_OUT)/droute_0.log route_once } message]} {
+    set handle [open $::env(ECO_OUT)/droute_0.log]
+    set text [read $handle]
+    close $handle
+    if {$::env(ECO_REROUTE) ne "touched" || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    puts "ECO: the router found no access point for $pin"
+    all_wires_off $block
+    tee -file $::env(ECO_OUT)/droute_1.log route_once
   }
-  route_eco $block
   if {![design_is_routed]} { error "the design has unrouted nets" }
   set left [drc_count $::env(ECO_OUT)/drc.rpt]
   if {$left} { error "the router left $left violations ($::env(ECO_OUT)/drc.rpt)" }
