@@ -331,10 +331,10 @@ table.
        new and resized cells are routed again. The cause of the read-back
        markers is not found, so a rerouting round still costs two passes over
        the die. A router crash met while holding untouched nets as special wires
-       is kept as a test case. Since commit af4f52f a round that has anything
-       to route routes every net again from its global route (ECO_REROUTE =
-       all, finding C8), 71 to 81 minutes of the router on this machine; this
-       item is open.
+       is kept as a test case. Commit af4f52f routed every net again in each
+       round (finding C8), 67 to 81 minutes of the router on this machine,
+       and the rounds did not settle; the default is now to route the edited
+       nets alone and every net only after DRT-1231. This item is open.
      - Run r12_flow, section 4; tests/cases/router_special_nets.tcl; run
        r14_clean, section 6
    * - C6
@@ -389,10 +389,13 @@ table.
        violation left, 79 to 91 minutes a round, and round 2 met setup and hold
        (+7.16 ps at SS, +10.10 ps at FF). Each round then moves the wires of
        nets that it did not edit: 18 scan-enable pins of one net went over
-       their slew limit at FF in round 2. The stopped stage now resumes from its
-       last timed round (commit 836feee). Open until the chain reaches the
-       final database.
-     - Run r14_clean, sections 3, 6 and 7
+       their slew limit at FF in round 2, and 15 others at SS in round 3, so
+       the rounds did not settle. The stopped stage now resumes from its last
+       timed round (commit 836feee). The next commit plans edits on every pin
+       over 290 ps (ECO_SLEW_PLAN_PS) and routes only the edited nets again,
+       falling back to every net when the router meets DRT-1231; it has not
+       run in a chain. Open until the chain reaches the final database.
+     - Run r14_clean, sections 3, 6, 7 and 8
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

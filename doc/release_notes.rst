@@ -66,10 +66,8 @@ port slacks                                                   build/flow2
   the flow's extraction; sign-off has not judged such a database yet.
 - No clean ``make signoff`` has run to its end. Round 1 of the routed ECO
   stopped with ``DRT-1231`` on a register that it did not edit (finding C8 of
-  the design review); each round now routes every net again, and rounds 1 and
-  2 of the clean chain routed with no violation, but round 2 left 18 pins over
-  their slew limit at FF. No ``--release`` run has been made on a database of
-  the present clock tree.
-- Each routed ECO round that has anything to route routes the whole die again,
-  71 to 81 minutes of the router on this machine (finding C5 of the design
-  review).
+  the design review); rounds that routed every net again left no router
+  violation but did not settle, each putting other pins over the slew limit.
+  No ``--release`` run has been made on a database of the present clock tree.
+- The router's read-back markers and DRT-1231 on a routed database are not
+  understood (findings C5 and C8 of the design review).

@@ -222,7 +222,7 @@ FF, and the far load ``u_tt_port.fill_data[46]_reg/SE`` reads 317.3 ps at SS
 and 330.1 ps at FF against 320 ps, so the load's slew comes from the wire and
 is larger at FF than at SS. The net's route changed in round 2, since the round
 routes every net again. Round 3 planned 17 edits (13 resizes, 3 isolating
-buffers, one split of net1631's loads) and was routing at 18:30 UTC.
+buffers, one split of net1631's loads).
 
 ``scripts/check_clock.py`` on round 2's database gave 280.2 to 324.5 ps at SS
 (skew 44.3 ps) and 180.5 to 212.6 ps at FF (skew 32.1 ps), the macros from
@@ -249,3 +249,53 @@ The chain of this run was started before that commit, under the same key, so
 its ``rounds.key`` was copied from the stage's key once by hand
 (``build/flow/eco_route/rounds.key``, 18:14 UTC), so that a stop in round 3 or
 later keeps rounds 0 to 2.
+
+8 Round 3, and rounds that do not settle
+========================================
+
+Round 3 made its 17 edits (11 cells touched, 6 Vt swaps) and routed the die
+again in 67 minutes of the router (29,762, 5,042, 4,012, 114, 1 and 0
+violations), the round in 77 minutes (4,602 s):
+
+=======  ======  ========  =========  ========  ==========
+Mode     Corner  Setup     Failing    Hold      Electrical
+=======  ======  ========  =========  ========  ==========
+func     SS      +2.18     0          +32.42    15
+func     FF                           +10.10    0
+mbist    SS      +2.18     0          +32.42    15
+mbist    FF                           +10.10    0
+shift    SS      +2276.88  0          +32.42    15
+shift    FF                           +10.10    0
+=======  ======  ========  =========  ========  ==========
+
+The 18 pins at FF met, but 15 other pins at SS went over 320 ps, by 1.2 to
+4.7 ps, none of them on a net that round 3 edited, and setup fell from +7.16 to
++2.18 ps. Over three rounds that route every net again, the count of pins over
+their slew limit went 40 and 28 (SS and FF), 0 and 18, then 15 and 0: each
+round mends the pins over the limit, and the new routes of the whole die put
+others that were just under it over. The stage plans only on pins over the
+limit, so it would not settle within its rounds. The chain was stopped at
+19:22 UTC, as round 4 (26 edits) began.
+
+Two changes follow, and neither has run in a chain yet:
+
+- ECO_SLEW_PLAN_PS (290 ps) lowers the limit for the plan's slew report alone,
+  so that the drivers of pins within 30 ps of the kit's 320 ps get their
+  edits. On round 3's database and extraction, the plan of func then named 311
+  pins instead of 15 and planned 80 edits (40 resizes, 27 buffers, 6 isolating
+  buffers, 4 splits, 3 rewires) instead of 26.
+- ECO_REROUTE is touched again by default: a round routes only the nets of its
+  edits, and should the router stop on a pin without access point (DRT-1231),
+  every net's wire is taken and it runs once more over the whole die. The
+  per-pin retry (ECO_ACCESS_RETRIES) is taken out. The branch was run with
+  stand-ins for the router: no error routed once; one error routed the whole
+  die a second time; an error in the second run, or any error with all,
+  failed the round.
+
+Both change the routed ECO's key, so a chain at that commit makes its rounds
+again from round 0 on the routed database of this build.
+
+At 19:22 UTC round 3's 26 edits were applied to round 3's database with
+ECO_REROUTE = touched (the per-pin retry of commit af4f52f still in place), on
+eight threads into a folder of its own, to see whether the router meets
+DRT-1231 on a database that an ECO round routed.

@@ -40,3 +40,4 @@ r14_clean,2026-12-21,e4abd29,eco_route round 1,,,,,,,,631 edits made; the detail
 r14_clean,2026-12-21,b55fd60,eco_route round 1,-14.22,-25.41,10.09,,403,,,continued on the same build; 156 scan-enable nets routed again; one DRT-1231 retry on a scan-in pin; router left 403 violations (76 of 184 nets scan-enable); run stopped at round 2
 r14_clean,2026-12-21,af4f52f,eco_route round 1,-10.50,-18.27,10.12,,0,,77874,631 edits; every net routed again from its global route in 81 minutes with no DRT-1231; 40 slew misses at SS and 28 at FF; clock 323.6 ps and 43.5 ps at SS
 r14_clean,2026-12-21,af4f52f,eco_route round 2,7.16,0.00,10.10,,0,,77897,99 edits; every net routed again in 71 minutes; setup and hold met; 18 scan-enable pins of one net over 320 ps slew at FF only; clock 324.5 ps and 44.3 ps at SS
+r14_clean,2026-12-21,af4f52f,eco_route round 3,2.18,0.00,10.10,,0,,,17 edits; every net routed again in 67 minutes; 15 other pins over 320 ps slew at SS by 1.2 to 4.7 ps; rounds did not settle and the chain was stopped in round 4

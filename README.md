@@ -82,19 +82,21 @@ Open:
   runs/r14_clean.rst) built synthesis to detailed routing in 2 hours 9 minutes
   on eight threads. The incremental router of round 1 of the routed ECO
   stopped on `DRT-1231 ... does not have access point` on pins of cells that
-  the round did not edit (finding C8). A round now routes every net again from
-  its global route (ECO_REROUTE = all): rounds 1 and 2 routed with no violation
-  in 79 to 91 minutes each, and round 2 met setup (+7.16 ps at SS) and hold
-  (+10.10 ps at FF) with the flow's extraction, but left 18 scan-enable pins of
-  one net over their slew limit at FF, so round 3 runs. The final stage,
-  hand-off views and sign-off run of this chain have not run, and the wall
-  time of a clean `make signoff` on this machine is above five hours (three
-  rounds that reroute the die take about 4.5 hours after 2.3 hours to round
-  0). The stage now resumes from its last timed round after a stop.
+  the round did not edit (finding C8). Rounds that then routed every net again
+  (rounds 1 to 3, 77 to 91 minutes each) left no router violation and met
+  setup and hold (+2.18 ps at SS, +10.10 ps at FF in round 3), but each put
+  other pins over the 320 ps slew limit (40, 18, then 15), so the stage did not
+  settle and the chain was stopped in round 4. The routed ECO now plans edits
+  on every pin over 290 ps and routes only the edited nets, falling back to
+  every net on DRT-1231; this has not run in a chain. The final stage,
+  hand-off views and sign-off run of the chain have not run, and the wall time
+  of a clean `make signoff` on this machine is not known; it is above five
+  hours with rounds that route the whole die. The stage resumes from its last
+  timed round after a stop.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
-- Each routed ECO round that has anything to route routes the whole die again
-  (finding C5); only nets that a round edits should be routed again.
+- The router's read-back markers and DRT-1231 on a routed database are not
+  understood (findings C5 and C8).
 - Setup margin at sign-off is 3.4 ps (finding C7).
 
 ## Use
