@@ -393,9 +393,11 @@ table.
        the rounds did not settle. The stopped stage now resumes from its last
        timed round (commit 836feee). The next commit plans edits on every pin
        over 290 ps (ECO_SLEW_PLAN_PS) and routes only the edited nets again,
-       falling back to every net when the router meets DRT-1231; it has not
-       run in a chain. Open until the chain reaches the final database.
-     - Run r14_clean, sections 3, 6, 7 and 8
+       falling back to every net when the router meets DRT-1231. On round 3's
+       database the edited nets alone routed with no error; on the route
+       stage's database the error came again and the fallback began. Open
+       until the chain reaches the final database.
+     - Run r14_clean, sections 3, 6, 7, 8 and 9
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

@@ -295,7 +295,35 @@ Two changes follow, and neither has run in a chain yet:
 Both change the routed ECO's key, so a chain at that commit makes its rounds
 again from round 0 on the routed database of this build.
 
+9 Trials of the two changes
+===========================
+
 At 19:22 UTC round 3's 26 edits were applied to round 3's database with
 ECO_REROUTE = touched (the per-pin retry of commit af4f52f still in place), on
 eight threads into a folder of its own, to see whether the router meets
-DRT-1231 on a database that an ECO round routed.
+DRT-1231 on a database that an ECO round routed. It did not: 14 cells touched,
+14 nets routed again, 9 Vt swaps, and the router ended with no violation
+(157 after its first pass) in 23 minutes, the round in 33 minutes (1,985 s).
+Extracted and timed in func, that database gave setup -7.84 ps at SS on one
+endpoint, hold +3.69 ps at FF and no pin over its slew or capacitance limit at
+either corner. The 15 pins at SS were mended and no other pin went over, but
+setup lost 10 ps and hold 6.4 ps against round 3, so those edits themselves
+moved the slack; this was not looked into further.
+
+At commit 9beddf3 (both changes) the chain was continued on the same build
+from 19:37 UTC. The routed ECO's key changed, so its rounds were made again.
+Round 0 repeated its figures (setup -36.12 ps at SS, 138 pins over the limit
+at SS) and, with the plan's limit at 290 ps, planned 695 edits on 490 pins
+over it (524 resizes, 95 isolating buffers, 52 buffers, 17 rewires, 4 hold
+buffers, 3 splits) against 631. Round 1 (239 cells touched, 293 nets, 439 Vt
+swaps) routed the edited nets alone, and at 20% of the router's first pass,
+12 minutes into the round, met DRT-1231 on
+``u_port1.port_data[83]_reg/SE``, the same pin as in section 3; the round took
+every net's wire (78,753) and began routing the whole die again. The chain was
+stopped there at 20:01 UTC, before the end of the session. Round 0's figures
+stay in the build folder, so the stage resumes at round 0's plan.
+
+So on this build the router meets DRT-1231 on the route stage's database and
+did not on a database that a round had routed whole. The first round that
+routes therefore routes the die twice in part, about 12 minutes more than
+ECO_REROUTE = all, and the later rounds route their own nets only.

@@ -41,3 +41,5 @@ r14_clean,2026-12-21,b55fd60,eco_route round 1,-14.22,-25.41,10.09,,403,,,contin
 r14_clean,2026-12-21,af4f52f,eco_route round 1,-10.50,-18.27,10.12,,0,,77874,631 edits; every net routed again from its global route in 81 minutes with no DRT-1231; 40 slew misses at SS and 28 at FF; clock 323.6 ps and 43.5 ps at SS
 r14_clean,2026-12-21,af4f52f,eco_route round 2,7.16,0.00,10.10,,0,,77897,99 edits; every net routed again in 71 minutes; setup and hold met; 18 scan-enable pins of one net over 320 ps slew at FF only; clock 324.5 ps and 44.3 ps at SS
 r14_clean,2026-12-21,af4f52f,eco_route round 3,2.18,0.00,10.10,,0,,,17 edits; every net routed again in 67 minutes; 15 other pins over 320 ps slew at SS by 1.2 to 4.7 ps; rounds did not settle and the chain was stopped in round 4
+r14_clean,2026-12-21,af4f52f,eco_route round 4 trial,-7.84,-7.84,3.69,,0,,,round 3's 26 edits routed on the edited nets alone in 23 minutes with no DRT-1231; no pin over slew at either corner; func only
+r14_clean,2026-12-21,9beddf3,eco_route round 0,-36.12,-329.83,-15.73,,,,,695 edits planned on 490 pins over 290 ps; round 1 met DRT-1231 on the route stage's database after 12 minutes and fell back to every net; stopped at 20:01

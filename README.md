@@ -88,7 +88,10 @@ Open:
   other pins over the 320 ps slew limit (40, 18, then 15), so the stage did not
   settle and the chain was stopped in round 4. The routed ECO now plans edits
   on every pin over 290 ps and routes only the edited nets, falling back to
-  every net on DRT-1231; this has not run in a chain. The final stage,
+  every net on DRT-1231. In a trial on round 3's database the edited nets
+  alone routed in 23 minutes with no error; at commit 9beddf3 the chain's new
+  round 1 met DRT-1231 on the route stage's database and fell back, and the
+  chain was stopped there at the end of the session. The final stage,
   hand-off views and sign-off run of the chain have not run, and the wall time
   of a clean `make signoff` on this machine is not known; it is above five
   hours with rounds that route the whole die. The stage resumes from its last
