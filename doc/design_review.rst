@@ -334,9 +334,16 @@ table.
        is kept as a test case. Commit af4f52f routed every net again in each
        round (finding C8), 67 to 81 minutes of the router on this machine,
        and the rounds did not settle; the default is now to route the edited
-       nets alone and every net only after DRT-1231. This item is open.
-     - Run r12_flow, section 4; tests/cases/router_special_nets.tcl; run
-       r14_clean, section 6
+       nets alone and every net only after DRT-1231. The route stage's
+       database, read back and routed again with no edit, stops the router
+       with DRT-1231 at the same pin, with or without the access points that it
+       keeps; the pins named are all SE or SI pins of SDFHx1, which have an M2
+       shape, but a random case of 20,000 cells with such pins routes again
+       cleanly. The smallest case that shows it is the chain's own route
+       database (tests/cases/router_readback.tcl). This item is open.
+     - Run r12_flow, section 4; tests/cases/router_special_nets.tcl,
+       router_readback.tcl and router_readback_small.tcl; run r14_clean,
+       sections 6 and 10
    * - C6
      - Stages restarted by file dates and a settings file. A checkout or a
        touch of a script redid its stage and all after it, and a database copied

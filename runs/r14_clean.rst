@@ -327,3 +327,45 @@ So on this build the router meets DRT-1231 on the route stage's database and
 did not on a database that a round had routed whole. The first round that
 routes therefore routes the die twice in part, about 12 minutes more than
 ECO_REROUTE = all, and the later rounds route their own nets only.
+
+10 DRT-1231 on the route stage's database with no edit
+======================================================
+
+On 2026-12-21 from 20:50 UTC, beside the chain, the route stage's database of
+this build was read in sessions of their own, on four threads, to find what
+brings DRT-1231:
+
+- Routed again with no edit at all (tests/cases/router_readback.tcl, one
+  pass of the router), it stopped at 20% of the first pass with
+  ``[ERROR DRT-1231] Pin u_port1.port_data\[83\]_reg/SE does not have access
+  point``, the pin and place of round 1 on eight threads. So the round's
+  edits do not bring the error; reading back and routing the route stage's
+  own database does.
+- With every access point that the database keeps taken out first (19,671,
+  and the preferred access points of every pin), the same run stopped with the
+  same error at the same place.
+- Round 1's edits applied, up to the end of the incremental global route: 165
+  nets that existed before the edits got new guides, and the wires of all of
+  them had been taken, so no kept wire lies outside its new guides.
+- The register is an SDFHx1 (mirrored, 86.562, 122.310 um). Its SE pin in the
+  kit has an M2 shape besides its M1 shapes; the database keeps one preferred
+  access point, on M1 at the pin's 1.215, 0.081 um, and the kept wire of the
+  scan-enable net meets the pin on its M2 shape and has no via from M1 on it.
+  The three pins that the router has named on this build (section 3) are all
+  SE or SI pins of SDFHx1 registers, which are the pins of that cell with an M2
+  shape.
+- A random design of kit cells with scan registers on one chain and a shared
+  scan enable (tests/cases/router_readback_small.tcl), routed, written, read
+  back and routed again, did not show the error at 3,000 cells nor at 20,000
+  (CELLS=20000): 834 of 856 and 5,410 of 5,564 of its routed SE and SI pins
+  are met on their M2 shape with no via from M1 on the pin (counted with a
+  Python reading of the wires that was not kept), and the second routing
+  ended each time.
+
+So the error needs the read-back of a routed database and is not the stored
+access points or the ECO's guides; an M2 meeting of a scan pin is common and is
+not enough to bring it. Its cause inside the router is not found, and the
+smallest case that shows it is the route stage's database of this chain
+(tests/cases/router_readback.tcl, about 20 minutes after ``make route``).
+Since round 1 always starts on that database, its router always falls back to
+routing every net.
