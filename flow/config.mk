@@ -194,6 +194,13 @@ ECO_CLOCK_SLEW_PS  ?= 62
 # took 71 to 81 minutes a round and moved the slews and slack of nets that the
 # round had not edited (runs/r14_clean.rst, section 6).
 ECO_REROUTE        ?= touched
+# Cell pins whose nets a touched round also routes again, as MASTER_PATTERN/PIN.
+# The router stopped with DRT-1231 on the route stage's database read back
+# with no edit, and on a round's database, each time on an SE or SI pin of
+# SDFHx1, whose pins D, SE and SI have an M2 shape in the kit; with the wires
+# of those nets taken, round 2's edits routed past every such pin
+# (runs/r14_clean.rst, section 11). Empty takes none.
+ECO_REROUTE_PINS   ?= SDFH*/D SDFH*/SE SDFH*/SI
 
 # ----------------------------------------------------------------------------
 # Final database

@@ -174,7 +174,11 @@ puts "ECO: [expr {[llength $twins] / 2}] cells swapped to a Vt twin"
 # error every net's wire is taken and the router runs once more, routing the
 # whole die from the global routes kept in the database, as the route stage
 # does, which never met the error. ECO_REROUTE = all does so from the start.
-# A round whose router leaves a violation fails.
+# Every pin that the router named was an SE or SI pin of SDFHx1, and the nets
+# of such pins (ECO_REROUTE_PINS) are routed again in each touched round, so
+# that the fallback, which once left violations that no later pass mended
+# (runs/r14_clean.rst, section 11), is not needed. A round whose router leaves
+# a violation fails.
 if {$::env(ECO_REROUTE) ni {all touched}} {
   error "ECO_REROUTE is $::env(ECO_REROUTE), not all or touched"
 }
@@ -195,9 +199,29 @@ proc route_once {} {
   detailed_route -output_drc $::env(ECO_OUT)/drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
+# The nets on the pins of ECO_REROUTE_PINS lose their wires too, in a round
+# that routes at all.
+proc pin_wires_off {block patterns} {
+  set taken 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $patterns {
+      lassign [split $pattern /] cells pin
+      if {$pin eq "" || ![string match $cells $master]} continue
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} { error "ECO_REROUTE_PINS: $master has no pin $pin" }
+      incr taken [wire_off [$iterm getNet]]
+    }
+  }
+  puts "ECO: the wires of $taken more nets on the pins $patterns are taken"
+}
+
 source flow/drc_count.tcl
 if {![design_is_routed]} {
   if {$::env(ECO_REROUTE) eq "all"} { all_wires_off $block }
+  if {$::env(ECO_REROUTE) eq "touched" && $::env(ECO_REROUTE_PINS) ne ""} {
+    pin_wires_off $block $::env(ECO_REROUTE_PINS)
+  }
   if {[catch { tee -file $::env(ECO_OUT)/droute_0.log route_once } message]} {
     set handle [open $::env(ECO_OUT)/droute_0.log]
     set text [read $handle]
