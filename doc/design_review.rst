@@ -402,9 +402,16 @@ table.
        over 290 ps (ECO_SLEW_PLAN_PS) and routes only the edited nets again,
        falling back to every net when the router meets DRT-1231. On round 3's
        database the edited nets alone routed with no error; on the route
-       stage's database the error came again and the fallback began. Open
-       until the chain reaches the final database.
-     - Run r14_clean, sections 3, 6, 7, 8 and 9
+       stage's database the error came again and the fallback began. At
+       commit 1392f5f round 2 met the error on round 1's database, which the
+       router had routed whole, and its fallback stopped at 230 violations
+       that no later pass mended, so the stage failed. Every pin named so far
+       is an SE or SI pin of SDFHx1, whose D, SE and SI pins have an M2 shape;
+       with the wires of all nets on those pins taken besides the edited
+       ones, round 2's edits routed with no error and no violation in a trial.
+       Commit bd19f7c makes that the rule of every touched round
+       (ECO_REROUTE_PINS). Open until the chain reaches the final database.
+     - Run r14_clean, sections 3, 6, 7, 8, 9 and 11
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for

@@ -10,7 +10,7 @@ Version 1.0 is the first commit at which a clean ``make signoff`` and
 below. It is not cut yet. The database of the last sign-off run (run 10 of the
 sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf. The
 first chain from an empty build folder (run r14_clean, commit e4abd29, continued
-at af4f52f) has not yet reached a final database.
+at af4f52f, 9beddf3, 1392f5f and bd19f7c) has not yet reached a final database.
 
 2 Hand-off views
 ================
@@ -64,10 +64,14 @@ port slacks                                                   build/flow2
   global routing stage now splits every leaf over 50 ps at SS, and after
   detailed routing of the clean chain the slowest leaf is 47.2 ps at SS with
   the flow's extraction; sign-off has not judged such a database yet.
-- No clean ``make signoff`` has run to its end. Round 1 of the routed ECO
-  stopped with ``DRT-1231`` on a register that it did not edit (finding C8 of
-  the design review); rounds that routed every net again left no router
-  violation but did not settle, each putting other pins over the slew limit.
-  No ``--release`` run has been made on a database of the present clock tree.
-- The router's read-back markers and DRT-1231 on a routed database are not
-  understood (findings C5 and C8 of the design review).
+- No clean ``make signoff`` has run to its end. The routed ECO's router stops
+  with ``DRT-1231`` on scan pins of SDFHx1 registers that a round did not edit
+  (finding C8 of the design review); rounds that routed every net again did
+  not settle, each putting other pins over the slew limit, and once left 230
+  violations that no pass mended. Since commit bd19f7c every round routes the
+  nets of SDFH D, SE and SI pins again, which avoided the error in a trial but
+  moved one scan-enable net over its slew limit. No ``--release`` run has been
+  made on a database of the present clock tree.
+- The router's read-back markers and DRT-1231 are not understood (findings C5
+  and C8 of the design review). DRT-1231 comes on the route stage's database
+  with no edit; no small case shows it.

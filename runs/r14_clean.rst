@@ -369,3 +369,71 @@ smallest case that shows it is the route stage's database of this chain
 (tests/cases/router_readback.tcl, about 20 minutes after ``make route``).
 Since round 1 always starts on that database, its router always falls back to
 routing every net.
+
+11 Rounds at commit 1392f5f, and the nets of scan registers
+===========================================================
+
+At 20:37 UTC the chain was continued on the same build at commit 1392f5f
+(records alone since 9beddf3), with ``make -j3`` so that the stages after the
+routed ECO could run side by side. Round 0's figures were kept and its plan was
+made again, the same 695 edits as in section 9.
+
+- Round 1 (239 cells touched, 293 nets, 439 Vt swaps) met DRT-1231 on
+  ``u_port1.port_data[83]_reg/SE`` once more, took every wire (78,753 nets)
+  and routed the whole die with no violation left; the round took 5,465 s.
+  Timed: setup -17.35 ps at SS on four endpoints of func and mbist (total
+  -33.06 ps), hold +30.82 ps at SS and +3.83 ps at FF, 7 pins over their slew
+  or capacitance limit at SS and 11 at FF. Its plan made 92 edits in func (60
+  resizes, 15 isolating buffers, 9 buffers, 6 rewires, one split, one hold
+  buffer) and one hold buffer in each of mbist and shift.
+- Round 2 (39 cells touched, 47 nets, 47 Vt swaps) routed the edited nets on
+  round 1's database, which the router had routed whole, and met DRT-1231 on
+  ``u_bank0.dirty_set[1]_reg/SE``. The fallback took every wire (79,174 nets)
+  and routed again in the same session. Its passes left 30,099, 5,281, 4,160,
+  366 and 234 violations, and then 230 in each of the other 59 passes (141
+  shorts, 69 end-of-line keep-outs, 7 metal spacings, 6 end-of-line spacings,
+  5 cut spacings and 2 cut shorts), so the round failed, as a round that
+  leaves a violation must. make stopped at 23:54 UTC, 3 hours 11 minutes
+  (11,478 s) after the continuation began. No database of round 2 was written.
+  The rounds' folders were removed when the next commit changed the stage's
+  key, so the figures here come from the chain's log and from reading the
+  files before that.
+
+So DRT-1231 also comes on a database that a round has routed whole, which the
+trial of section 9 had not shown, and the fallback's second routing in the same
+session converged once (round 1) and once did not (round 2). Why its passes
+stopped at 230 was not looked into.
+
+Trial. From 22:48 UTC round 1's plan (round 2's edits) was applied on four
+threads to a copy of round 1's database in a folder of its own, with the wires
+of every net on the D, SE and SI pins of SDFH registers taken as well as those
+of the edited nets (19,505 nets). The router passed every such pin with no
+DRT-1231 and ended with no violation (18,224, 1,277, 654, 29, 3 and 0
+violations after its passes); the round took 4,906 s on four threads. Timed
+with the flow's extraction:
+
+==========  =========  =========  ===================================
+Corner      Setup      Hold       Pins over slew or capacitance limit
+==========  =========  =========  ===================================
+SS          +12.07 ps  +31.17 ps  22
+FF                     +10.13 ps  35
+==========  =========  =========  ===================================
+
+Every pin over its limit is a scan-enable pin. At SS all 22 lie on one net,
+``net1631`` (86 loads, driven by a BUFx24): its slowest load had 145.8 ps of
+slew on round 1's database and 335.6 ps once the net was routed again from its
+guides. At FF the 35 are 26 on that net and 9 of ``u_tt_port.fill_data``. The
+same net was the one over its limit at FF after round 2 of section 6. So a
+scan-enable net of this size, routed again from its guides, can land on a
+route with more than twice the slew of the one before; the plan's 30 ps below
+the limit (ECO_SLEW_PLAN_PS) does not cover that.
+
+Commit bd19f7c makes the trial's rule the flow's: a touched round also takes
+the wires of the nets on the pins of ECO_REROUTE_PINS (``SDFH*/D SDFH*/SE
+SDFH*/SI`` by default), and the fallback to every net stays. The rule was
+run, outside a round, on the random case of section 10 (762 nets taken) and on
+a pattern that names a pin that the cell lacks, which fails. The chain was
+continued at that commit on the same build from 00:08 UTC on 2026-12-22. The
+routed ECO's key changed, so its rounds began again from round 0 (the same
+695 edits, in about 8 minutes), and the stages before it were kept. Round 1 took the wires
+of 19,466 nets on those pins besides its 293.

@@ -43,3 +43,6 @@ r14_clean,2026-12-21,af4f52f,eco_route round 2,7.16,0.00,10.10,,0,,77897,99 edit
 r14_clean,2026-12-21,af4f52f,eco_route round 3,2.18,0.00,10.10,,0,,,17 edits; every net routed again in 67 minutes; 15 other pins over 320 ps slew at SS by 1.2 to 4.7 ps; rounds did not settle and the chain was stopped in round 4
 r14_clean,2026-12-21,af4f52f,eco_route round 4 trial,-7.84,-7.84,3.69,,0,,,round 3's 26 edits routed on the edited nets alone in 23 minutes with no DRT-1231; no pin over slew at either corner; func only
 r14_clean,2026-12-21,9beddf3,eco_route round 0,-36.12,-329.83,-15.73,,,,,695 edits planned on 490 pins over 290 ps; round 1 met DRT-1231 on the route stage's database after 12 minutes and fell back to every net; stopped at 20:01
+r14_clean,2026-12-21,1392f5f,eco_route round 1,-17.35,-33.06,3.83,,0,,,DRT-1231 on the route stage's database again; every net routed again; round 91 minutes; 7 slew or capacitance misses at SS and 11 at FF
+r14_clean,2026-12-21,1392f5f,eco_route round 2,,,,,230,,,DRT-1231 on round 1's database (u_bank0.dirty_set[1]_reg/SE); the fallback's passes stopped at 230 violations and the stage failed at 23:54
+r14_clean,2026-12-21,1392f5f,eco_route round 2 trial,12.07,0.00,10.13,,0,,,round 2's edits with the nets of SDFH D SE SI pins taken; no DRT-1231; 82 minutes on four threads; 22 scan-enable pins over slew at SS and 35 at FF

@@ -78,28 +78,26 @@ Open:
   Sign-off has not yet judged a routed database with split leaves, so the row
   stays.
 - A clean `make signoff` has not run to its end. The chain from an empty build
-  folder (commit e4abd29, continued at af4f52f and 836feee on the same folder,
-  runs/r14_clean.rst) built synthesis to detailed routing in 2 hours 9 minutes
-  on eight threads. The incremental router of round 1 of the routed ECO
-  stopped on `DRT-1231 ... does not have access point` on pins of cells that
-  the round did not edit (finding C8). Rounds that then routed every net again
-  (rounds 1 to 3, 77 to 91 minutes each) left no router violation and met
-  setup and hold (+2.18 ps at SS, +10.10 ps at FF in round 3), but each put
-  other pins over the 320 ps slew limit (40, 18, then 15), so the stage did not
-  settle and the chain was stopped in round 4. The routed ECO now plans edits
-  on every pin over 290 ps and routes only the edited nets, falling back to
-  every net on DRT-1231. In a trial on round 3's database the edited nets
-  alone routed in 23 minutes with no error; at commit 9beddf3 the chain's new
-  round 1 met DRT-1231 on the route stage's database and fell back, and the
-  chain was stopped there at the end of the session. The final stage,
-  hand-off views and sign-off run of the chain have not run, and the wall time
-  of a clean `make signoff` on this machine is not known; it is above five
-  hours with rounds that route the whole die. The stage resumes from its last
-  timed round after a stop.
+  folder (runs/r14_clean.rst) built synthesis to detailed routing in 2 hours 9
+  minutes on eight threads, and the routed ECO has not yet settled. Its router
+  stops with `DRT-1231 ... does not have access point` on SE or SI pins of
+  SDFHx1 registers that a round did not edit, on the route stage's database
+  even with no edit and on a round's database (findings C5 and C8). Routing
+  every net again after that converged once and once stopped at 230
+  violations (run r14_clean, section 11). Commit bd19f7c routes the nets of
+  the D, SE and SI pins of SDFH registers again in every round; in a trial
+  this routed with no error, met setup (+12.07 ps at SS) and hold (+10.13 ps
+  at FF), but one scan-enable net of 86 loads, routed again from its guides,
+  went from 146 ps to 336 ps of slew. ROUND_STATUS
+  The final stage, hand-off views and sign-off run of the chain have not run,
+  and the wall time of a clean `make signoff` on this machine is not known;
+  every way tried so far takes more than five hours.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
-- The router's read-back markers and DRT-1231 on a routed database are not
-  understood (findings C5 and C8).
+- The router's read-back markers and DRT-1231 are not understood (findings C5
+  and C8). DRT-1231 comes with no edit on the route stage's database
+  (tests/cases/router_readback.tcl); a random case of 20,000 cells with the
+  same scan pins does not show it (tests/cases/router_readback_small.tcl).
 - Setup margin at sign-off is 3.4 ps (finding C7).
 
 ## Use
