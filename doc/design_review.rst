@@ -410,7 +410,9 @@ table.
        with the wires of all nets on those pins taken besides the edited
        ones, round 2's edits routed with no error and no violation in a trial.
        Commit bd19f7c makes that the rule of every touched round
-       (ECO_REROUTE_PINS). Open until the chain reaches the final database.
+       (ECO_REROUTE_PINS), and round 1 of the chain at that commit routed so
+       on the route stage's database with no error in 50 minutes. Open until
+       the chain reaches the final database.
      - Run r14_clean, sections 3, 6, 7, 8, 9 and 11
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per

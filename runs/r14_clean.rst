@@ -423,10 +423,20 @@ Every pin over its limit is a scan-enable pin. At SS all 22 lie on one net,
 ``net1631`` (86 loads, driven by a BUFx24): its slowest load had 145.8 ps of
 slew on round 1's database and 335.6 ps once the net was routed again from its
 guides. At FF the 35 are 26 on that net and 9 of ``u_tt_port.fill_data``. The
-same net was the one over its limit at FF after round 2 of section 6. So a
-scan-enable net of this size, routed again from its guides, can land on a
-route with more than twice the slew of the one before; the plan's 30 ps below
-the limit (ECO_SLEW_PLAN_PS) does not cover that.
+same net was the one over its limit at FF after round 2 of section 6. On both
+databases the net has the same guides and about the same wire (88.5 um and
+87.7 um, mostly M3, then M2 and M4) and extracts to about the same capacitance
+(16.3 fF and 15.7 fF), and its driver sees about the same input slew (191 ps
+and 166 ps). What differs is the shape of the tree: the largest resistance
+from the driver to a node of the net is 1,212 ohm on round 1's database and
+2,602 ohm on the trial's, whose route strings more loads one after another. So
+a scan-enable net of this fanout, routed again from its guides, can land on a
+route with more than twice the slew of the one before, and the plan's 30 ps
+below the limit (ECO_SLEW_PLAN_PS) does not cover that. The cause lies in the
+nets' fanout: scan-enable nets of 46 to 86 loads, driven by BUFx16f and
+BUFx24 cells in a chain (``load_slew1637``, ``wire1636``, ``load_slew1635``,
+``wire1632``, ``wire1631``), are what the resizer's repair_design leaves at
+placement and global routing, since no fanout limit is set.
 
 Commit bd19f7c makes the trial's rule the flow's: a touched round also takes
 the wires of the nets on the pins of ECO_REROUTE_PINS (``SDFH*/D SDFH*/SE
@@ -437,3 +447,12 @@ continued at that commit on the same build from 00:08 UTC on 2026-12-22. The
 routed ECO's key changed, so its rounds began again from round 0 (the same
 695 edits, in about 8 minutes), and the stages before it were kept. Round 1 took the wires
 of 19,466 nets on those pins besides its 293.
+
+Round 1 at bd19f7c routed with no DRT-1231 and no violation left (20,898,
+1,377, 796, 27, 5 and 0 violations after its passes); the round took 2,977 s on
+eight threads, against 5,465 s for the same edits with the fallback, while the
+CI sequence ran beside it at a lower priority for 26 minutes. Timed: setup
+-16.71 ps at SS on two endpoints of func and mbist (total -30.48 ps), hold
++31.91 ps at SS and +3.39 ps at FF, and no pin over its slew or capacitance
+limit at either corner. Round 2 planned 43 edits (26 resizes, 8 buffers,
+3 isolating buffers, 3 rewires, 3 hold buffers) and began at 01:15 UTC.

@@ -88,7 +88,10 @@ Open:
   the D, SE and SI pins of SDFH registers again in every round; in a trial
   this routed with no error, met setup (+12.07 ps at SS) and hold (+10.13 ps
   at FF), but one scan-enable net of 86 loads, routed again from its guides,
-  went from 146 ps to 336 ps of slew. ROUND_STATUS
+  went from 146 ps to 336 ps of slew. The chain continued at that commit:
+  round 1 routed with no error in 50 minutes and left no pin over its slew
+  or capacitance limit, with setup -16.71 ps at SS and hold +3.39 ps at FF;
+  round 2 was running at the end of the session.
   The final stage, hand-off views and sign-off run of the chain have not run,
   and the wall time of a clean `make signoff` on this machine is not known;
   every way tried so far takes more than five hours.
