@@ -436,7 +436,9 @@ below the limit (ECO_SLEW_PLAN_PS) does not cover that. The cause lies in the
 nets' fanout: scan-enable nets of 46 to 86 loads, driven by BUFx16f and
 BUFx24 cells in a chain (``load_slew1637``, ``wire1636``, ``load_slew1635``,
 ``wire1632``, ``wire1631``), are what the resizer's repair_design leaves at
-placement and global routing, since no fanout limit is set.
+placement and global routing, since no fanout limit is set. On round 1's
+database the scan-enable pins of the registers lie on 159 nets of 13 to 86
+loads (median 65, 144 of them over 48).
 
 Commit bd19f7c makes the trial's rule the flow's: a touched round also takes
 the wires of the nets on the pins of ECO_REROUTE_PINS (``SDFH*/D SDFH*/SE
