@@ -410,9 +410,10 @@ table.
        with the wires of all nets on those pins taken besides the edited
        ones, round 2's edits routed with no error and no violation in a trial.
        Commit bd19f7c makes that the rule of every touched round
-       (ECO_REROUTE_PINS), and round 1 of the chain at that commit routed so
-       on the route stage's database with no error in 50 minutes. Open until
-       the chain reaches the final database.
+       (ECO_REROUTE_PINS), and rounds 1 and 2 of the chain at that commit
+       routed so with no error, 49 to 50 minutes each; round 2 met setup
+       (+5.12 ps at SS), hold (+6.00 ps at FF) and every slew and capacitance
+       limit. Open until sign-off has judged the final database.
      - Run r14_clean, sections 3, 6, 7, 8, 9 and 11
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per

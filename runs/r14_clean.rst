@@ -458,3 +458,13 @@ CI sequence ran beside it at a lower priority for 26 minutes. Timed: setup
 +31.91 ps at SS and +3.39 ps at FF, and no pin over its slew or capacitance
 limit at either corner. Round 2 planned 43 edits (26 resizes, 8 buffers,
 3 isolating buffers, 3 rewires, 3 hold buffers) and began at 01:15 UTC.
+
+Round 2 (20 cells touched, 28 nets, 18 Vt swaps, 19,508 nets on SDFH pins)
+routed with no DRT-1231 and no violation left (18,483, 1,236, 582, 17, 6 and
+0 violations after its passes) in 2,910 s. Timed: setup +5.12 ps at SS in func
+and mbist, hold +25.66 ps at SS and +6.00 ps at FF, and no pin over its slew or
+capacitance limit at either corner in any mode, so the stage ended with its
+targets met in round 2 at about 02:05 UTC, 1 hour 57 minutes after the
+continuation began. The final stage (41 s) and the GDS followed, and the
+hand-off views and the sign-off run were running when this record was
+written; their results are not in this record.

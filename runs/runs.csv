@@ -47,3 +47,4 @@ r14_clean,2026-12-21,1392f5f,eco_route round 1,-17.35,-33.06,3.83,,0,,,DRT-1231 
 r14_clean,2026-12-21,1392f5f,eco_route round 2,,,,,230,,,DRT-1231 on round 1's database (u_bank0.dirty_set[1]_reg/SE); the fallback's passes stopped at 230 violations and the stage failed at 23:54
 r14_clean,2026-12-21,1392f5f,eco_route round 2 trial,12.07,0.00,10.13,,0,,,round 2's edits with the nets of SDFH D SE SI pins taken; no DRT-1231; 82 minutes on four threads; 22 scan-enable pins over slew at SS and 35 at FF
 r14_clean,2026-12-22,bd19f7c,eco_route round 1,-16.71,-30.48,3.39,,0,,,nets of SDFH D SE SI pins routed again (19466) with the 293 edited; no DRT-1231; round 50 minutes; no slew or capacitance miss at SS or FF
+r14_clean,2026-12-22,bd19f7c,eco_route round 2,5.12,0.00,6.00,,0,,,43 edits; nets of SDFH D SE SI pins routed again; no DRT-1231; round 49 minutes; no slew or capacitance miss; targets met in every mode at SS and FF

@@ -91,10 +91,15 @@ Open:
   went from 146 ps to 336 ps of slew. The chain continued at that commit:
   round 1 routed with no error in 50 minutes and left no pin over its slew
   or capacitance limit, with setup -16.71 ps at SS and hold +3.39 ps at FF;
-  round 2 was running at the end of the session.
-  The final stage, hand-off views and sign-off run of the chain have not run,
-  and the wall time of a clean `make signoff` on this machine is not known;
-  every way tried so far takes more than five hours.
+  round 2 routed with no error in 49 minutes and met every target of the
+  stage: setup +5.12 ps at SS, hold +6.00 ps at FF, no slew or capacitance
+  miss (runs/r14_clean.rst, section 11). The final stage followed; the
+  hand-off views and the sign-off run of that database had not ended when
+  this was written, so no sign-off figure of it is given here. The wall time
+  of a clean `make signoff` on this machine is not known: the stages up to
+  detailed routing took 2 hours 9 minutes and the routed ECO 1 hour 57
+  minutes, which with the views and sign-off run comes to more than five
+  hours.
 - Release 1.0 is not cut: it needs that clean run, `signoff run --release` and
   `make handoff` at one commit (doc/release_notes.rst).
 - The router's read-back markers and DRT-1231 are not understood (findings C5
