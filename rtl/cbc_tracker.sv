@@ -286,9 +286,14 @@ module cbc_tracker #(
     read_id   <= lookup_id;
   end
 
+  // An entry matched in the cycle before is still valid until the next edge,
+  // so it is left out here, or a response one cycle behind finds it again.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      lookup_match[entry] = lookup_valid & entry_valid[entry] & (entry_id[entry] == lookup_id);
+      lookup_match[entry] = lookup_valid
+                          & entry_valid[entry]
+                          & ~free_match[entry]
+                          & (entry_id[entry] == lookup_id);
     end
   end
 
