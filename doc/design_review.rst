@@ -198,7 +198,7 @@ adopted are given in the following table.
        until the lanes stalled.
      - high
      - A poisoned CLOAD takes no entry. A credit taken at stage C returns when the
-       CLOAD leaves its bank poisoned. Poisoned STOREs stay out of the clearing
+       poisoned CLOAD enters its bank's output queue. Poisoned STOREs stay out of the clearing
        compare. A response that finds no entry returns tag 0 and no credit.
      - ``test=tracker`` (credit count after parity-poisoned CLOADs),
        ``test=errors``

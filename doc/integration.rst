@@ -179,8 +179,9 @@ unpoisoned CLOAD on the response port exactly once, after the CLOAD's
 completion has transferred on its checked-request port. A CLOAD whose ID is
 never returned keeps its tracker credit until the next core reset, and the
 lanes stall once all credits are held. IDs of other requests may be sent too,
-and they return tag 0. The tag result on ``rsp_tag_valid`` has no ready and
-must be taken in the cycle in which it appears.
+but never while a CLOAD with the same ID is in flight, from its acceptance to its
+own response, and they return tag 0. The tag result on ``rsp_tag_valid`` has no
+ready and must be taken in the cycle in which it appears.
 
 5.3 Tag-table port
 ------------------

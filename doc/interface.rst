@@ -272,25 +272,28 @@ requests outside the window are not affected.
 7 Tracker and response port
 ===========================
 
-A credited CLOAD's entry is created when the CLOAD is loaded into its bank's output
-register, with the tag bit set, and the bit read from the tag word is ANDed into it
-one cycle later. An unpoisoned STORE clears the bit of every entry whose line
-address (addr[51:6]) matches its own and whose granule it writes without a
-store-tag flag, at the edge at which the STORE is loaded into its bank's output
-register. A clear wins over a word bit that arrives in the same or a later cycle.
+Each bank's output queue holds two completions, the one offered on ``chkN`` and the
+next. A credited CLOAD's entry is created when the CLOAD enters this queue, with the
+tag bit set, and the bit read from the tag word is ANDed into it one cycle later. An
+unpoisoned STORE clears the bit of every entry whose line address (addr[51:6])
+matches its own and whose granule it writes without a store-tag flag. It clears at
+the edge at which it enters its bank's output queue, which may be before it is
+offered while the completion ahead of it is stalled. A clear wins over a word bit
+that arrives in the same or a later cycle.
 
-For a response accepted at edge n, ``rsp_tag`` is the bit of the entry with that
-ID. It includes every clear made at or before edge n. A clear at edge n + 1 or n + 2
-may or may not be included. The entry is freed and its credit returned. A response
-that finds no entry gives tag 0 and returns no credit. The scheduler sends the
-response of a CLOAD only after its completion has transferred, so the word bit is
-always in the entry when the response arrives.
+For a response accepted at edge n, ``rsp_tag`` is the bit of the entry with that ID.
+It includes every clear made at or before edge n. A clear at edge n + 1 or n + 2 may
+or may not be included. The entry is freed and its credit returned, and no response
+accepted after edge n finds it. A response that finds no entry gives tag 0 and
+returns no credit. The scheduler sends the response of a CLOAD only after its
+completion has transferred, so the word bit is always in the entry when the response
+arrives.
 
 The credit pool holds TRACKER_DEPTH credits. An in-window, unpoisoned CLOAD takes a
 credit at stage C, lower lanes first when several want the last credits, and a lane
 with no credit stalls there. A CLOAD that is poisoned at its lane takes no credit.
 A credited CLOAD that is poisoned PARITY at its bank takes no entry, and its credit
-returns when it leaves the bank.
+returns when it enters its bank's output queue.
 
 8 Tag-table port
 ================
@@ -302,7 +305,8 @@ carries the word on ``tt_req_data`` and has no response. A fill (``tt_req_write`
 is answered on ``tt_rsp`` with ``tt_rsp_id`` equal to its ``tt_req_id``. Each bank
 has at most one fill outstanding, and fills of different banks may be answered in
 any order. A dirty victim is written back before the fill that replaces it is
-requested. A fill response whose epoch bit differs from the current epoch is
+requested. The epoch bit inverts at each release of the core reset and is kept
+across MBIST. A fill response whose epoch bit differs from the current epoch is
 accepted and dropped.
 
 9 Configuration registers
@@ -328,9 +332,11 @@ other                                            Poisoned FORMAT, no effect
 
 A CFG takes effect after every request accepted before it, on any port, has left on
 a checked-request port, and before any request accepted after it is checked.
-Requests accepted in the same cycle on ports 1 to 3 count as after it. The CFG leaves
-as a completion on checked-request port addr[11:10] with op CFG, poisoned only when
-refused. The output ``err_parity`` is 0 after a core reset.
+Requests accepted in the same cycle on ports 1 to 3 count as after it. A flush is
+complete when its last writeback has been handed to the tag-table port, where it may
+still wait for ``tt_req_ready``. The CFG leaves as a completion on checked-request
+port addr[11:10] with op CFG, poisoned only when refused. The output ``err_parity``
+is 0 after a core reset.
 
 10 JTAG registers
 =================
@@ -350,11 +356,13 @@ IR code    Register       Bits   Reset or capture       Meaning
 ========== ============== ====== ====================== =============================================
 
 Fail bits 3:0 belong to the word macros of banks 0 to 3 and fail bits 7:4 to their
-directory macros. The fail bits read 0 while done reads 0. Done is set at the end
-of a run and held until the start level falls. MBIST starts on a rise of the start
-level that the core sees after its own reset. MBIST_CTRL is cleared by ``trst_n``
-and in the Test-Logic-Reset state, however that state is reached. ``tdo`` is 0
-outside the Shift-IR and Shift-DR states.
+directory macros. The fail bits read 0 while done reads 0. Done is set at the end of
+a run and held until the start level falls, for one core cycle when the level
+fell during the run. MBIST starts on a rise of the start level that the core sees
+after its own reset. A rise during a run is ignored, and a rise after the core has
+set done starts a new run. MBIST_CTRL is cleared by ``trst_n`` and in the
+Test-Logic-Reset state, however that state is reached. ``tdo`` is 0 outside the
+Shift-IR and Shift-DR states.
 
 11 Reset timing
 ===============
@@ -434,7 +442,8 @@ in which requests leave the checked-request port of their bank.
        n + 1 and n + 2 may or may not be.
    * - 9
      - A response whose ID matches no entry, including a CLOAD outside the window,
-       a CLOAD poisoned at any stage, or a CLOAD issued before a core reset
+       a CLOAD poisoned at any stage, a CLOAD whose response has already been
+       accepted, or a CLOAD issued before a core reset
      - ``rsp_tag`` is 0, no credit returns, and no entry changes.
    * - 10
      - All credits taken and several lanes want a credit
@@ -442,7 +451,8 @@ in which requests leave the checked-request port of their bank.
        lane first. Other lanes go on.
    * - 11
      - A credited CLOAD poisoned PARITY at its bank
-     - No entry is made and the credit returns when the CLOAD leaves the bank.
+     - No entry is made and the credit returns when the CLOAD enters its bank's
+       output queue.
    * - 12
      - CFG on port 0 and requests on ports 1 to 3 in the same cycle
      - The requests on ports 1 to 3 count as later and are checked under the new
@@ -451,8 +461,8 @@ in which requests leave the checked-request port of their bank.
      - CFG on port 0 with earlier requests in flight on any port
      - The earlier requests are checked under the old values and leave before the
        CFG takes effect. Later requests wait and are checked under the new values.
-       Every writeback of the flush that a TT_BASE or WINDOW write starts is
-       issued before any tag-table request of a later request.
+       Every writeback of a flush (FLUSH, TT_BASE, WINDOW or MBIST) is issued
+       before any tag-table request of a later request.
    * - 14
      - CFG on ports 1 to 3, a CFG to an unknown register, or a second write of
        TT_BASE or WINDOW

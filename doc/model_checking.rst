@@ -52,9 +52,9 @@ reads: the tag of the last store to each granule, and for each CLOAD whether
 a later clearing store has passed it. A CLOAD response is checked against
 this reference, since the scheduler may run the load at any time between its
 checked request and its response. In the pipeline model the reference of a
-load is taken as held after the edge at which its response is accepted, so every clear of a STORE
-loaded into T at or before that edge must be in the tag, as the interface
-requires.
+load is taken as held after the edge at which its response is accepted, so
+every clear of a STORE that entered the output queue at or before that edge must
+be in the tag, as the interface requires.
 
 2 Checks
 ========
@@ -145,9 +145,10 @@ parity-poisoned CLOAD and a directory read again after a fill.
 
 The pipeline model follows the RTL edge by edge. Edges are numbered as in the
 pipeline of the specification, with the request taken into the X queue at
-edge 4 and loaded into T at edge 5. Every tracker update lands one edge after
-the edge that the specification names for it, and the response lookup reads
-one edge later as well, so the port behaviour of the interface is unchanged.
+edge 4 and into the output queue (T) at edge 5. Every tracker update lands one
+edge after the edge that the specification names for it, and the response
+lookup reads one edge later as well, so the port behaviour of the interface is
+unchanged.
 
 The normal flow of one request is given below.
 
@@ -159,8 +160,8 @@ Edge   Action
        macro registers the set of the head that X will hold after the edge.
        This is the arriving request when the queue is empty or the head
        leaves, and the second slot when the head leaves a full queue.
-5      With a hit in the directory data, the request is loaded into the
-       output register (T) and the word macro registers the word address.
+5      With a hit in the directory data, the request enters the output
+       queue (T) and the word macro registers the word address.
        The update registers load the hit, the way, the CLOAD's allocation,
        the STORE's clear and a parity poison.
 6      A STORE writes the merged word. The dirty bit of its way is set and
@@ -190,7 +191,8 @@ A response accepted at edge n is handled in the steps below.
 Edge   Action
 =====  =======================================================================
 n      The response is accepted (``rsp_valid`` and ``rsp_ready``).
-n+1    The ID is compared with the entries valid after edge n.
+n+1    The ID is compared with the entries valid after edge n. An entry
+       that matches is left out of every later compare.
 n+2    The tag of the matching entry as held after edge n+1 is registered
        on ``rsp_tag``, with ``rsp_tag_valid`` and ``rsp_tag_id``, for one
        cycle. The entry is freed and its credit returned.
@@ -252,9 +254,9 @@ Each is to be written into the specification.
 5.  A tracker entry is created with tag 1 one edge after T and ANDed with
     the word bit one edge later. A clear is applied one edge after the T of
     its STORE. A clear and a word bit at one edge both apply.
-6.  The response lookup compares the ID one edge after acceptance, reads the
-    tag as held after that edge, and frees the entry with its credit two
-    edges after acceptance.
+6.  The response lookup compares the ID one edge after acceptance and reads
+    the tag as held after that edge. The matched entry is left out of every
+    later compare, and is freed with its credit two edges after acceptance.
 7.  A fill response is accepted in every state out of reset. The request
     that missed is replayed only when the checked-request output has room,
     so tt_rsp_ready never depends on chk_ready.
@@ -309,6 +311,9 @@ what is modelled, but each is a place where the RTL can still go wrong.
     granule per store, and the message model has one granule per word.
 *   Tracker depths above two, IDs above two, and tag words of more than
     two granules.
+*   Responses other than the one answer to each CLOAD. Neither model sends
+    a response for an ID that is not in flight, so a response one edge behind
+    the answer with the same ID, which must find no entry, is not checked.
 
 7 Broken variants
 =================

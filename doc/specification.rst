@@ -73,7 +73,7 @@ the outline of Section 12 is recomputed from the same run.
    * - ``cbc_bank``
      - 4
      - Directory lookup, tag-word read-modify-write, miss handling, init
-       and flush walker, checked-request output with skid buffer
+       and flush walker, checked-request output queue of two completions
      - 4 x 2,200
      - 4 x 8,200
    * - ``cbc_tracker``
@@ -154,7 +154,7 @@ X     4      Arbitration and multiplexer. The directory macro registers the set
              address at this edge.
 T     5      Directory data, way compare, parity, hit. On a hit, for a poisoned
              request, or for a request that needs no lookup, the request is loaded
-             into the output register. On a hit the word macro registers the
+             into the output queue. On a hit the word macro registers the
              tag-word address.
 W     6      Tag word available. A STORE writes the merged word at this edge and
              a CLOAD's bit goes to the tracker.
@@ -265,16 +265,15 @@ simply take the bit that its bank read. The tracker holds each in-window CLOAD f
 its bank until its response, and clears its tag when a later write reaches the same
 granule.
 
-A CLOAD's entry is created when the CLOAD is loaded into its bank's output register
-(edge T), with its tag bit set. The word bit is ANDed into the entry at the next
-edge. Every later unpoisoned STORE that is loaded into any bank's output register,
-inside the window or not, sends its line address and the mask of the granules that
-it writes without a store-tag flag. The tag bit of every matching entry is cleared
-in the same cycle. A clear therefore wins over a word bit that arrives with it or
-after it. Stores outside the window take part because a WINDOW change could
-otherwise move a granule out of the window under an entry that is still open. Only
-the bank that owns a granule can issue a write that matches it, since bits 11:10
-select the bank.
+A CLOAD's entry is created when the CLOAD enters its bank's output queue (edge T),
+with its tag bit set. The word bit is ANDed into the entry at the next edge. Every
+later unpoisoned STORE that enters any bank's output queue, inside the window or
+not, sends its line address and the mask of the granules that it writes without a
+store-tag flag. The tag bit of every matching entry is cleared in the same cycle.
+A clear therefore wins over a word bit that arrives with it or after it. Stores
+outside the window take part because a WINDOW change could otherwise move a
+granule out of the window under an entry that is still open. Only the bank that
+owns a granule can issue a write that matches it, since bits 11:10 select the bank.
 
 Responses arrive on the response port with their ID. The tracker looks the ID up,
 frees the entry, and sends the tag exactly two cycles after the response is
@@ -291,7 +290,7 @@ credit, so that stale responses cannot inflate the pool.
 The fill and writeback protocol and the bank pipeline with its tracker updates are
 model-checked in Murphi, at the smallest sizes at which requests collide, before the
 bank and tracker RTL is written. The models, what they leave out and what they
-found are described in *Model checking of the tag-cache protocol*.
+found are described in *Tag-cache protocol model checks*.
 
 6 Misses, fills and writebacks
 ==============================
@@ -305,8 +304,8 @@ order on the tag-table port, and a fill after a writeback of the same word retur
 the written data.
 
 The request ID on the tag-table port is {epoch, bank}. The epoch bit inverts at each
-release of the core reset, and a fill response of another epoch is accepted and
-dropped. The epoch flip-flop has no reset of its own.
+release of the core reset and is kept across MBIST. A fill response of another
+epoch is accepted and dropped. The epoch flip-flop has no reset of its own.
 
 7 Configuration
 ===============
