@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: model model-test vectors vectors-check views xcheck function early check-scan scan-shift \
+.PHONY: model model-test vectors vectors-check views xcheck tracker-depths function early check-scan scan-shift \
         check-clock check-scan-final scan-shift-final ir-picture signoff test results
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,10 @@ build/views/%.lib: scripts/macro_power_views.py
 
 xcheck:
 	scripts/xcheck_icarus.sh
+
+# The tracker run of the bench at both ends of the accepted depth, 16 and 48
+tracker-depths:
+	scripts/tracker_depths.sh
 
 function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \

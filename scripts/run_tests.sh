@@ -33,6 +33,7 @@ step model-test      make model-test
 step vectors         make vectors-check
 step function        make function
 step xcheck          make xcheck
+step tracker-depths  make tracker-depths
 step flow            make place
 step early           make early
 step floorplan       make check-floorplan

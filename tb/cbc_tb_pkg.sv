@@ -38,7 +38,13 @@ package cbc_tb_pkg;
   // Sizes
   // ==========================================================================
 
+  // The design's default depth, unless the build defines CBC_TRACKER_DEPTH,
+  // which the bench then also passes to the design.
+`ifdef CBC_TRACKER_DEPTH
+  localparam int        TRACKER_DEPTH = `CBC_TRACKER_DEPTH;
+`else
   localparam int        TRACKER_DEPTH = 16;
+`endif
   localparam int        INIT_CYCLES   = 128;
   localparam bit [51:0] TT_BASE       = 52'h3_4000_0000_0000;
   localparam bit [3:0]  REGION        = 4'h3;

@@ -100,7 +100,11 @@ module dundeen_cbc_tb;
   logic         rsp_tag;
   logic         err_parity;
 
-  dundeen_cbc dut (
+  dundeen_cbc
+`ifdef CBC_TRACKER_DEPTH
+    #(.TRACKER_DEPTH (TRACKER_DEPTH))
+`endif
+    dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .req0_valid    (req_valid[0]),
@@ -2793,6 +2797,77 @@ module dundeen_cbc_tb;
     wait_quiet();
   endtask
 
+  // Two responses with one ID, accepted on consecutive edges. The first frees
+  // the entry, and the second must find none. It gives tag 0 and returns no
+  // credit, and with every response held exactly TRACKER_DEPTH CLOADs leave
+  // afterwards.
+  task automatic repeated_response_check();
+    bit [51:0] granule_addr;
+    response_t repeated;
+    int        id;
+    int        loads [$];
+    int        accepted [$];
+    logic      tags [$];
+    int        seen;
+
+    wait_quiet();
+    set_ready_all(READY_ALWAYS);
+    rsp_delay_min = 0;
+    rsp_delay_max = 0;
+    granule_addr  = address(REGION, 29'h15, 7'h31, 2'd1, 4'h3, 6'h10);
+    send(1, store(granule_addr, 6'd15, 4'b0010), id);
+    wait_done(id);
+
+    // the CLOAD's response, and the same ID again behind it
+    rsp_hold = 1'b1;
+    send_expect(1, cload(granule_addr), 1'b1, id);
+    wait_taken(id);
+    wait_cycles(2);
+    repeated          = '{default: '0};
+    repeated.id       = 8'(id);
+    repeated.wait_id  = -1;
+    repeated.spurious = 1'b1;
+    rsp_queue.push_back(repeated);
+    rsp_hold = 1'b0;
+
+    // Acceptance is read at the edge, the tag outputs half a period later.
+    for (int n = 0; n < 20 && tags.size() < 2; n++) begin
+      @(posedge clk);
+      if (rsp_fire && rsp_cur.id == 8'(id))
+        accepted.push_back(n);
+      #(period_ns * 0.5);
+      if (rsp_tag_valid === 1'b1 && rsp_tag_id === 8'(id))
+        tags.push_back(rsp_tag);
+    end
+    if (accepted.size() != 2 || accepted[1] != accepted[0] + 1)
+      error($sformatf("the two responses of id %0h were not accepted on consecutive edges", id));
+    if (tags.size() != 2)
+      error($sformatf("%0d tag results for the two responses of id %0h, expected 2", tags.size(), id));
+    else begin
+      if (tags[0] !== 1'b1)
+        error($sformatf("first response of id %0h gave rsp_tag %b, expected 1", id, tags[0]));
+      if (tags[1] !== 1'b0)
+        error($sformatf("second response of id %0h gave rsp_tag %b, expected 0 (no entry)", id, tags[1]));
+    end
+
+    // the pool holds TRACKER_DEPTH credits, not one more
+    rsp_hold = 1'b1;
+    for (int n = 0; n <= TRACKER_DEPTH; n++) begin
+      send(1, cload(granule_addr), id);
+      loads.push_back(id);
+    end
+    wait_cycles(TRACKER_DEPTH + 60);
+    seen = 0;
+    foreach (loads[n])
+      if (is_seen(loads[n]))
+        seen++;
+    if (seen != TRACKER_DEPTH || is_seen(loads[TRACKER_DEPTH]))
+      error($sformatf("%0d CLOADs left with every response held after a response without an entry, expected %0d",
+                      seen, TRACKER_DEPTH));
+    rsp_hold = 1'b0;
+    wait_quiet();
+  endtask
+
   // Lines A and B stored in a set, then A B A C B C A from the fill of A. The
   // misses evict B, then A, then B, so both LRU values and the updates by hit
   // and by fill decide a victim, and the first eviction writes back a dirty
@@ -2894,6 +2969,7 @@ module dundeen_cbc_tb;
 
     configure();
     probe();
+    repeated_response_check();
     tracker_full_check();
 
     // a clean line whose tag a store cleared, evicted by two misses
