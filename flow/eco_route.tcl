@@ -191,7 +191,9 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
     }
   }
   # A load whose wire delays it by more than ECO_SETUP_WIRE_PS gets a buffer
-  # beside its driver (after a rewire, the new one).
+  # beside its driver (after a rewire, the new one). A driver with no other
+  # load gets none, since the buffer would only add a stage in front of the
+  # same wire, and buffers stacked so round after round made a path slower.
   if {$::env(ECO_SETUP_WIRE_PS) > 0} {
     set previous {}
     foreach point [get_property $path points] {
@@ -200,7 +202,8 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
       if {[llength $previous] && [get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
         lassign $previous driver driven
         if {[get_property $driver direction] eq "output" && [get_cells -quiet -of_objects $driver] ne ""
-            && $arrival - $driven > $::env(ECO_SETUP_WIRE_PS)} {
+            && $arrival - $driven > $::env(ECO_SETUP_WIRE_PS)
+            && [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] > 1} {
           dict set isolates [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
         }
       }

@@ -109,8 +109,9 @@ foreach line $edits {
     }
     rewire {
       lassign $line kind name net_name
-      set iterm [$block findITerm $name]
-      set net [$block findNet $net_name]
+      # By the timing names, since odb escapes the brackets of bus registers
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set net [sta::sta_to_db_net [get_nets $net_name]]
       foreach wired [list [$iterm getNet] $net] {
         if {[$wired getWire] ne "NULL"} { odb::dbWire_destroy [$wired getWire] }
       }
