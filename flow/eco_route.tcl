@@ -14,6 +14,7 @@
 #   split PIN MASTER      a second buffer for the far half of a driver's loads
 #   rewire PIN NET        a load after buffers in series onto the first one's net
 #   isolate PIN MASTER    a buffer beside the driver of a load at the end of a long wire
+#   repeat PIN MASTER     a buffer halfway along the long wire of a driver's only load
 
 read_db $::env(ECO_BASE)
 source flow/load.tcl
@@ -167,6 +168,7 @@ close $handle
 # footprint, or the next drive once it is SLVT.
 set rewires {}
 set isolates {}
+set repeaters {}
 foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
                 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
   puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -179,7 +181,9 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
       set run {}
       continue
     }
-    set buffer [string match BUF* [get_property $cell ref_name]]
+    # Repeaters stay out of the runs, or a rewire would take them off again.
+    set buffer [expr {[string match BUF* [get_property $cell ref_name]]
+                      && ![string match eco_repeat_* [get_full_name $cell]]}]
     if {[get_property $pin direction] eq "output"} {
       if {$buffer} { lappend run $pin } else { set run {} }
     } elseif {[llength $run] && !$buffer} {
@@ -191,9 +195,11 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
     }
   }
   # A load whose wire delays it by more than ECO_SETUP_WIRE_PS gets a buffer
-  # beside its driver (after a rewire, the new one). A driver with no other
-  # load gets none, since the buffer would only add a stage in front of the
-  # same wire, and buffers stacked so round after round made a path slower.
+  # beside its driver (after a rewire, the new one). A buffer there in front
+  # of a driver's only load would just add a stage before the same wire, and
+  # stacked round after round it made a path slower, so such a wire gets a
+  # repeater halfway along it instead, once: not behind a buffer, and not in
+  # front of a repeater.
   if {$::env(ECO_SETUP_WIRE_PS) > 0} {
     set previous {}
     foreach point [get_property $path points] {
@@ -202,9 +208,14 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
       if {[llength $previous] && [get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
         lassign $previous driver driven
         if {[get_property $driver direction] eq "output" && [get_cells -quiet -of_objects $driver] ne ""
-            && $arrival - $driven > $::env(ECO_SETUP_WIRE_PS)
-            && [llength [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] > 1} {
-          dict set isolates [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
+            && $arrival - $driven > $::env(ECO_SETUP_WIRE_PS)} {
+          set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+          if {[llength $loads] > 1} {
+            dict set isolates [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
+          } elseif {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]
+                    && ![string match eco_repeat_* [get_full_name [get_cells -of_objects $pin]]]} {
+            dict set repeaters [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
+          }
         }
       }
       set previous [list $pin $arrival]
@@ -227,6 +238,10 @@ dict for {pin net} $rewires {
 dict for {pin master} $isolates {
   puts $plan [list isolate $pin $master]
   puts "ECO: $master in front of $pin"
+}
+dict for {pin master} $repeaters {
+  puts $plan [list repeat $pin $master]
+  puts "ECO: $master halfway to $pin"
 }
 dict for {name master} $sizes {
   puts $plan [list size $name $master]
