@@ -14,7 +14,6 @@
 #   split PIN MASTER      a second buffer for the far half of a driver's loads
 #   rewire PIN NET        a load after buffers in series onto the first one's net
 #   isolate PIN MASTER    a buffer beside the driver of a load at the end of a long wire
-#   repeat PIN MASTER     a buffer halfway along the long wire of a driver's only load
 
 read_db $::env(ECO_BASE)
 source flow/load.tcl
@@ -122,10 +121,11 @@ proc bigger {master} {
   return $best
 }
 
-# The same cell one Vt faster (RVT to LVT, LVT to SLVT), or nothing
+# The same cell in SLVT, or nothing. One Vt a round was too slow: the worst
+# path moved each round to a branch of the same cone still in RVT.
 proc faster {master} {
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
-  return $stem[dict get {R L L SL} $vt]
+  return ${stem}SL
 }
 
 # The driver of each net with a pin over its slew or capacitance limit at
@@ -164,13 +164,13 @@ close $handle
 
 # On a path that misses setup, the load after two or more buffers in series
 # moves to the first buffer's net, which carries the same signal, and each
-# buffer and logic cell left on the path takes a faster Vt of the same
-# footprint, or the next drive once it is SLVT.
+# buffer and logic cell left on the path takes SLVT of the same footprint, or
+# the next drive once it is SLVT. The three worst paths of each endpoint are
+# taken, so that the branches of one cone are sized together.
 set rewires {}
 set isolates {}
-set repeaters {}
-foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100 \
-                -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)] {
+foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 300 \
+                -endpoint_path_count 3 -slack_max $::env(ECO_SETUP_MARGIN)] {
   puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
   set pins [lmap point [get_property $path points] { get_property $point pin }]
   set skipped {}
@@ -181,9 +181,7 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
       set run {}
       continue
     }
-    # Repeaters stay out of the runs, or a rewire would take them off again.
-    set buffer [expr {[string match BUF* [get_property $cell ref_name]]
-                      && ![string match eco_repeat_* [get_full_name $cell]]}]
+    set buffer [string match BUF* [get_property $cell ref_name]]
     if {[get_property $pin direction] eq "output"} {
       if {$buffer} { lappend run $pin } else { set run {} }
     } elseif {[llength $run] && !$buffer} {
@@ -195,11 +193,11 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
     }
   }
   # A load whose wire delays it by more than ECO_SETUP_WIRE_PS gets a buffer
-  # beside its driver (after a rewire, the new one). A buffer there in front
-  # of a driver's only load would just add a stage before the same wire, and
-  # stacked round after round it made a path slower, so such a wire gets a
-  # repeater halfway along it instead, once: not behind a buffer, and not in
-  # front of a repeater.
+  # beside its driver (after a rewire, the new one), when the driver has other
+  # loads. In front of a driver's only load the buffer just adds a stage before
+  # the same wire; stacked round after round that made a path slower, and a
+  # buffer halfway along such a wire (90 um on M2 and M3) cost 9 ps more than
+  # it saved.
   if {$::env(ECO_SETUP_WIRE_PS) > 0} {
     set previous {}
     foreach point [get_property $path points] {
@@ -212,9 +210,6 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 100
           set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
           if {[llength $loads] > 1} {
             dict set isolates [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
-          } elseif {![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]
-                    && ![string match eco_repeat_* [get_full_name [get_cells -of_objects $pin]]]} {
-            dict set repeaters [get_full_name $pin] $::env(ECO_SETUP_BUFFER)
           }
         }
       }
@@ -238,10 +233,6 @@ dict for {pin net} $rewires {
 dict for {pin master} $isolates {
   puts $plan [list isolate $pin $master]
   puts "ECO: $master in front of $pin"
-}
-dict for {pin master} $repeaters {
-  puts $plan [list repeat $pin $master]
-  puts "ECO: $master halfway to $pin"
 }
 dict for {name master} $sizes {
   puts $plan [list size $name $master]

@@ -107,17 +107,6 @@ foreach line $edits {
         -buffer_name eco_setup_$index -net_name eco_setup_net_$index
       incr index
     }
-    repeat {
-      lassign $line kind name master
-      set load [get_pins $name]
-      set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] dx dy
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
-      insert_buffer -buffer_cell $master -load_pins $load \
-        -location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]] \
-        -buffer_name eco_repeat_$index -net_name eco_repeat_net_$index
-      incr index
-    }
     rewire {
       lassign $line kind name net_name
       # By the timing names, since odb escapes the brackets of bus registers
