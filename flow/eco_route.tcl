@@ -169,6 +169,7 @@ close $handle
 # taken, so that the branches of one cone are sized together.
 set rewires {}
 set isolates {}
+set bypassed {}
 foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 300 \
                 -endpoint_path_count 3 -slack_max $::env(ECO_SETUP_MARGIN)] {
   puts [format "ECO: setup %.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -188,6 +189,7 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 300
       if {[llength $run] >= 2} {
         dict set rewires [get_full_name $pin] [get_full_name [get_nets -of_objects [lindex $run 0]]]
         foreach passed [lrange $run 1 end] { lappend skipped [get_full_name [get_cells -of_objects $passed]] }
+        lappend bypassed {*}$skipped
       }
       set run {}
     }
@@ -226,6 +228,27 @@ foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 300
     if {$larger ne ""} { dict set sizes [$inst getName] $larger }
   }
 }
+# Every other cell whose output misses setup by the margin takes SLVT too, so
+# that the parallel branches of a wide cone are sized in one round. Three
+# paths an endpoint still left the line compare of the tracker's entries to
+# be sized one branch a round.
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [dict exists $sizes [$inst getName]]
+      || [$inst getName] in $bypassed} continue
+  set worst ""
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  if {$worst eq "" || $worst >= $::env(ECO_SETUP_MARGIN)} continue
+  set larger [faster [$master getName]]
+  if {$larger ne ""} { dict set sizes [$inst getName] $larger }
+}
+
 dict for {pin net} $rewires {
   puts $plan [list rewire $pin $net]
   puts "ECO: $pin moves to $net"
