@@ -61,12 +61,12 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 if {![info exists corner]} { set corner SS }
 
 #                          early      late
-set arrival(SS,clk)    {  266.277   309.461 }   ;# u_bank1.dirty_set[54]_reg/CLK
-set arrival(SS,tck)    {   55.320    64.811 }   ;# u_tap.idcode_shift_q[24]_reg/CLK
-set arrival(TT,clk)    {  208.492   241.860 }   ;# u_lane3.d_base_flip[30]_reg/CLK
-set arrival(TT,tck)    {   42.800    49.941 }   ;# u_tap.idcode_shift_q[28]_reg/CLK
-set arrival(FF,clk)    {  175.437   202.455 }   ;# u_config.tt_base[18]_reg/CLK
-set arrival(FF,tck)    {   35.586    41.342 }   ;# u_tap.mbist_start_reg/CLK
+set arrival(SS,clk)    {  259.971   303.651 }   ;# u_tracker.entry_line[79]_reg/CLK
+set arrival(SS,tck)    {   52.684    61.666 }   ;# u_tap.idcode_shift_q[6]_reg/CLK
+set arrival(TT,clk)    {  203.752   237.648 }   ;# u_bank1.dirty_set[183]_reg/CLK
+set arrival(TT,tck)    {   40.463    47.202 }   ;# u_tap.ir_shift_q[1]_reg/CLK
+set arrival(FF,clk)    {  171.946   199.014 }   ;# u_lane3.d_base_plain[40]_reg/CLK
+set arrival(FF,tck)    {   33.508    38.864 }   ;# u_tap.instruction_q[2]_reg/CLK
 lassign $arrival($corner,clk) core_early core_late
 lassign $arrival($corner,tck) jtag_early jtag_late
 set budget     [expr {0.25 * $shift_period}]

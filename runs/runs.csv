@@ -48,3 +48,9 @@ r14_clean,2026-12-21,1392f5f,eco_route round 2,,,,,230,,,DRT-1231 on round 1's d
 r14_clean,2026-12-21,1392f5f,eco_route round 2 trial,12.07,0.00,10.13,,0,,,round 2's edits with the nets of SDFH D SE SI pins taken; no DRT-1231; 82 minutes on four threads; 22 scan-enable pins over slew at SS and 35 at FF
 r14_clean,2026-12-22,bd19f7c,eco_route round 1,-16.71,-30.48,3.39,,0,,,nets of SDFH D SE SI pins routed again (19466) with the 293 edited; no DRT-1231; round 50 minutes; no slew or capacitance miss at SS or FF
 r14_clean,2026-12-22,bd19f7c,eco_route round 2,5.12,0.00,6.00,,0,,,43 edits; nets of SDFH D SE SI pins routed again; no DRT-1231; round 49 minutes; no slew or capacitance miss; targets met in every mode at SS and FF
+r15_tracker,2026-12-22,1f3c44e,route,,,,,0,,,chain from synthesis after the tracker change; twelve threads; synthesis to detailed routing 39 minutes; detailed routing 18 minutes
+r15_tracker,2026-12-22,07699d8,eco_route round 2,-53.30,-281.00,10.51,,0,,,buffers stacked beside the single-load driver of tt_req_addr[45]; round 3 stopped on a rewire edit that found no pin
+r15_tracker,2026-12-22,aafc1d9,eco_route round 2,-42.88,-190.19,,,0,,,a repeater halfway along the tt_req_addr wires cost 9 ps more than it saved; stopped in round 3
+r15_tracker,2026-12-22,4682725,eco_route round 1,-29.89,-290.48,10.38,,0,,,path cells straight to SLVT and three paths an endpoint; the tracker's line compare sized one branch a round; stopped in round 2
+r15_tracker,2026-12-23,adb55d0,eco_route round 1,-14.17,-153.38,10.38,,0,,,every cell with an output under 10 ps of setup slack to SLVT; 1224 resizes planned in round 0
+r15_tracker,2026-12-23,adb55d0,eco_route round 2,7.14,0.00,10.60,,0,,,targets met in every mode at SS and FF; no slew or capacitance miss; no DRT-1231
