@@ -360,17 +360,15 @@ table.
        failed it on one leaf, 62.3 ps against 60 ps).
      - medium
      - Hold is repaired with a 15 ps margin before routing and the routed ECO
-       holds 2 ps at both corners on the sign-off's own extraction, so the
-       final hold margin is 10.1 ps at FF. The ECO's targets now include every
-       clock pin over ECO_CLOCK_SLEW_PS at SS, so the stage no longer ends with
-       such a miss. A larger drive for the slow leaf made it worse (68.7 to
-       72.8 ps at SS). The global routing stage now splits every leaf over
-       50 ps at SS on its own routes (seven leaves), and after detailed routing
-       the slowest leaf is 47.2 ps at SS with the flow's extraction; sign-off
-       has not yet judged a routed database with split leaves (finding C8). The
-       setup margin stays at 3.4 ps, above the ECO's 2 ps target.
-     - Run 10 of s01_signoff (setup +3.42 ps, hold +10.09 ps, equal to the
-       flow's figures within 0.01 ps), run r13_clock sections 6 and 7
+       holds 2 ps at both corners on the sign-off's own extraction. The ECO's
+       targets include every clock pin over ECO_CLOCK_SLEW_PS at SS, and the
+       global routing stage splits every leaf over 50 ps at SS on its own
+       routes. On the final database of run r15_tracker sign-off read setup
+       +7.14 ps at SS, hold +10.6 ps at FF and a clock slew of 45.25 ps at TT,
+       equal to the flow's last round within 0.01 ps. The setup margin is
+       still only a few ps above the ECO's 2 ps target.
+     - Run 11 of s01_signoff, run r15_tracker section 6, run r13_clock
+       sections 6 and 7
    * - C8
      - The first clean ``make signoff`` (commit e4abd29) stopped in round 1 of
        the routed ECO: the detailed router gave ``DRT-1231 Pin
@@ -413,8 +411,27 @@ table.
        (ECO_REROUTE_PINS), and rounds 1 and 2 of the chain at that commit
        routed so with no error, 49 to 50 minutes each; round 2 met setup
        (+5.12 ps at SS), hold (+6.00 ps at FF) and every slew and capacitance
-       limit. Open until sign-off has judged the final database.
-     - Run r14_clean, sections 3, 6, 7, 8, 9 and 11
+       limit. In run r15_tracker, rebuilt from synthesis after an RTL change,
+       every routed round of four ECO stage runs routed with no DRT-1231 and no
+       violation, and sign-off passed the final database (run 11 of
+       s01_signoff). The router's cause remains open under finding C5.
+     - Run r14_clean, sections 3, 6, 7, 8, 9 and 11; run r15_tracker
+   * - C9
+     - Rebuilt from synthesis after an RTL change, the routed ECO did not
+       settle: a rewire edit stopped the stage on a bus register's name, buffers
+       were stacked beside a single-load driver in front of a long wire, and
+       the plan reached one branch of a wide cone a round (the tracker's line
+       compare), so setup at SS went from -42.6 ps to -29.9 ps and back to
+       -53.3 ps or -42.9 ps.
+     - high
+     - Rewire edits find pins through the timing graph, a load is isolated only
+       from a driver with other loads, and every cell whose output has less
+       than ECO_SETUP_MARGIN of setup slack takes SLVT in the same round as the
+       three worst paths of each endpoint. The stage then met its targets in
+       round 2 (+7.14 ps at SS, +10.60 ps at FF). A repeater halfway along the
+       90 um wires to the tag-table port's address registers was tried and
+       cost more than it saved.
+     - Run r15_tracker, sections 3 to 6
    * - V1
      - The power virus of ``test=workload`` reached 1.553 clearing stores per
        cycle (run 8), because every store of lane 0 missed and bank 0 waited for
