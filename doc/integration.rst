@@ -16,12 +16,12 @@ M9 carry the power meshes that the chip's bumps feed.
 
 The ports, registers, encodings and the outcome of every collision are
 specified in the interface document (*Dundeen-CBC interface*). These notes give
-what the chip needs around them. Unless a table names another source, the
-figures come from the final database of the chain with the new clock tree,
-after three rounds of the routed ECO (build/flow2/final), and from run 10 of the
-sign-off runs on it (*Run s01_signoff: the whole sign-off runs*, Section 11).
-Run 10 passed 29 checks and gave SIGNOFF FAIL on one, the clock slew at TT
-(Section 3.2).
+what the chip needs around them. Unless a table or sentence names another
+source, the figures come from the final database of run r15_tracker
+(build/flow/final), which was built after the tracker change (*Run r15_tracker:
+the chain after the tracker change*), and from run 11 of the sign-off runs on
+it (*Run s01_signoff: the whole sign-off runs*, Section 12). Run 11 passed 30
+checks and gave SIGNOFF PASS.
 
 2 Pin plan
 ==========
@@ -38,7 +38,7 @@ on a track of its layer.
 
 The tables below are written by ``scripts/pin_plan.py`` from the final database
 (``openroad -python -exit -no_splash scripts/pin_plan.py
-build/flow2/final/dundeen_cbc.odb doc/pin_plan.inc``) and must be made again
+build/flow/final/dundeen_cbc.odb doc/pin_plan.inc``) and must be made again
 whenever the database changes.
 
 .. include:: pin_plan.inc
@@ -49,57 +49,83 @@ whenever the database changes.
 3.1 Entry
 ---------
 
-The core clock ``clk`` enters on M5 at x = 201.996 um on the south edge,
-7.578 um from the southeast corner. A tree of 785 LVT buffers and 59 LVT clock
+The core clock ``clk`` enters on M5 at x = 201.948 um on the south edge,
+7.572 um from the southeast corner. A tree of 755 LVT buffers and 59 LVT clock
 gates takes it from there to 9,703 sinks, of which eight are the macro clock
-pins (``make clock-picture`` on build/flow2). The tree is built from the
-floorplan (*Dundeen-CBC specification*, Section 13, *Clock tree*). A trunk of
-two BUFx24 runs north on M7 and west on M6 to two roots, one for the clock
-gates and macros and one for the free registers, and quadrant buffers, register
-taps and leaves of at most 32 registers follow, with BUFx2 delay cells that
-balance every branch entry on its mean arrival. The JTAG clock ``tck``
-enters on M4 at y = 105.468 um on the east edge and is asynchronous to ``clk``
-in the functional and MBIST modes. In scan shift both clocks come from the
-tester at 10 ns and in phase (Section 9.3).
+pins (``make clock-picture`` on build/flow/final, with the cells' Vt counted
+on the same database). The tree is built from the floorplan (*Dundeen-CBC
+specification*, Section 13, *Clock tree*), and its buffers are listed by kind
+in the following table.
+
+============ ===== ======= =====================================================
+Kind         Count Cell    Drives
+============ ===== ======= =====================================================
+trunk        2     BUFx24  The trunk from the pin, north on M7 and west on M6
+root         2     BUFx24  One for the clock gates and macro buffers, one for
+                           the free registers
+quadrant     11    BUFx24  Seven for the clock gates and macro buffers, and one
+                           for the register taps of each quadrant
+tap          35    BUFx16f The free leaves of its quadrant
+gate         59    ICGx2   Its gate_drive buffer
+gate_drive   59    BUFx16f The leaves of its clock gate, or their mid buffers
+mid          8     BUFx16f Up to ten leaves of a clock gate with more than
+                           eight leaves
+macro_buffer 8     BUFx8   One macro clock pin, from beside the pin
+leaf         507   BUFx12  At most 32 registers
+delay        123   BUFx2   A tap, clock gate or macro buffer whose sinks were
+                           early, until their mean arrival at the tree stage
+                           lay within 15 ps of the latest entry's
+============ ===== ======= =====================================================
+
+The JTAG clock ``tck`` enters on M4 at y = 105.468 um on the east edge and is
+asynchronous to ``clk`` in the functional and MBIST modes. In scan shift both
+clocks come from the tester at 10 ns and in phase (Section 9.3).
 
 3.2 Insertion delay
 -------------------
 
 The insertion delay is given in the following table. The sink columns are from
-``make check-clock`` (``scripts/check_clock.py``) on build/flow2/final, which
+``make check-clock`` (``scripts/check_clock.py``) on build/flow/final, which
 times the tree with the flow's extraction and without derates over every sink,
 macros included. The last column is the mean clock arrival at the registers
-that run 10 measured with its own extraction, which is the reference of every
-port budget in Section 4.
+that run 11 measured with its own extraction, which is the reference of every
+port budget in Section 4. ``make check-clock`` times SS and FF only, so the TT
+rows hold run 11's means alone.
 
 ===== ====== ============= ========= ============= ========= ===========================
-Clock Corner Earliest (ps) Mean (ps) Latest (ps)   Skew (ps) Mean at registers, run 10
+Clock Corner Earliest (ps) Mean (ps) Latest (ps)   Skew (ps) Mean at registers, run 11
                                                              (ps)
 ===== ====== ============= ========= ============= ========= ===========================
-clk   SS     281.2         304.6     328.2         47.0      297.5
-clk   FF     181.1         197.4     215.9         34.8      193.4
-tck   SS                                                     84.8
-tck   FF                                                     48.0
+clk   SS     281.2         298.6     317.0         35.8      291.5
+clk   TT                                                     227.0
+clk   FF     180.3         194.0     207.5         27.2      189.9
+tck   SS                                                     79.2
+tck   TT                                                     56.9
+tck   FF                                                     44.9
 ===== ====== ============= ========= ============= ========= ===========================
 
-The earliest sink at both corners is a skid register of request port 2
-(``u_port2.skid_data[1][131]``). The latest is a register of the tracker at SS
-and a register of bank 2 at FF, and the eight macro clock pins lie between
-297.4 and 315.7 ps at SS. The specification's targets of 350 ps insertion and
-80 ps skew are met at both corners, at SS with 21.8 ps and 33.0 ps to spare.
-Run 10's own reading of the skew at SS is 47.6 ps. At every corner of run 10
-the clock at each port register lies within 21.9 ps of the mean in func and
-mbist, against the sign-off bar of 47 ps (5% of the period), and within 22.2 ps
-in shift, where every scanned register counts as a port register.
+The latest sink at both corners is a register of bank 0
+(``u_bank0.x_slot[0][26]``). The earliest is a register of the skid buffer of
+request port 2 (``u_port2.skid_count[1]``) at SS and a register of bank 0
+(``u_bank0.dirty_set[89]``) at FF, and the eight macro clock pins lie between
+287.2 and 306.6 ps at SS. The specification's targets of 350 ps insertion and
+80 ps skew are met at both corners, at SS with 33.0 ps and 44.2 ps to spare.
+Run 11's own reading of the clock skew is 35.0 ps. At every corner of run 11
+the clock at each port register of ``clk`` lies within 16.2 ps of the mean in
+func and mbist, against the sign-off bar of 47 ps (5% of the period), and
+within 18.9 ps in shift, where every scanned register counts as a port
+register. The port registers of ``tck`` lie within 16.9 ps of their mean in
+every mode.
 
-Run 10 measured a clock slew of 62.3 ps at TT on six registers of one leaf
-(``clkbuf_leaf_497``), against the sign-off bar of 60 ps, and this is the one
-check that it failed. Every other clock pin lies within the bar.
+The clock slew of run 11 is at most 45.25 ps at TT in every mode
+(``u_bank3.dirty_set[33]_reg/CLK``), and none of the 9,765 clock pins is over
+the sign-off bar of 60 ps.
 
-The port budgets count from that mean. They hold as given when the registers of
-the front end and the scheduler that face the block are clocked at the block's
-pin time plus the block's mean insertion delay. Any difference between the two
-moves every budget of that interface by the same amount.
+The port budgets count from the mean at the registers. They hold as given when
+the registers of the front end and the scheduler that face the block are
+clocked at the block's pin time plus the block's mean insertion delay. Any
+difference between the two moves every budget of that interface by the same
+amount.
 
 3.3 Uncertainty
 ---------------
@@ -200,7 +226,7 @@ from any reset tree of the chip, since it is synchronized inside by
 at least four cycles of a running ``clk``, because the core's flip-flops have
 synchronous resets. The ready outputs stay low after the release while the
 banks clear their directories, for the time given in the interface document
-(*Dundeen-CBC interface*, Section 11). In every bench run of run 10, on the RTL
+(*Dundeen-CBC interface*, Section 11). In every bench run of run 11, on the RTL
 and on both netlists, they rose again 132 cycles after the release.
 
 The TAP reset ``trst_n`` acts at once, without ``tck``. It must be asserted at
@@ -263,22 +289,22 @@ The block takes its supply from the bumps of the chip's bump map that lie over
 it. The chip places the block with its centre midway between two bump columns
 and two bump rows of the 50 um grid, and the bump 25 um left of and below the
 centre is VDD, with the nets alternating along every row and column
-(*Dundeen-CBC specification*, Section 14.2). The die centre is at
-(104.787, 62.100) um. The eight bumps of the following table lie over the
-die, each a 16 um square pad wholly over it. The next rows and columns out fall
-off the die.
+(*Dundeen-CBC specification*, Section 14.2). The die is 209.520 by 124.200 um,
+so its centre is at (104.760, 62.100) um. The eight bumps of the following
+table lie over the die, each a 16 um square pad wholly over it. The next rows
+and columns out fall off the die.
 
 ====== ======== ======== ====== ================ ================
 Bump   x (um)   y (um)   Net    Pad x (um)       Pad y (um)
 ====== ======== ======== ====== ================ ================
-1      29.79    37.10    VSS    21.79 to 37.79   29.10 to 45.10
-2      79.79    37.10    VDD    71.79 to 87.79   29.10 to 45.10
-3      129.79   37.10    VSS    121.79 to 137.79 29.10 to 45.10
-4      179.79   37.10    VDD    171.79 to 187.79 29.10 to 45.10
-5      29.79    87.10    VDD    21.79 to 37.79   79.10 to 95.10
-6      79.79    87.10    VSS    71.79 to 87.79   79.10 to 95.10
-7      129.79   87.10    VDD    121.79 to 137.79 79.10 to 95.10
-8      179.79   87.10    VSS    171.79 to 187.79 79.10 to 95.10
+1      29.76    37.10    VSS    21.76 to 37.76   29.10 to 45.10
+2      79.76    37.10    VDD    71.76 to 87.76   29.10 to 45.10
+3      129.76   37.10    VSS    121.76 to 137.76 29.10 to 45.10
+4      179.76   37.10    VDD    171.76 to 187.76 29.10 to 45.10
+5      29.76    87.10    VDD    21.76 to 37.76   79.10 to 95.10
+6      79.76    87.10    VSS    71.76 to 87.76   79.10 to 95.10
+7      129.76   87.10    VDD    121.76 to 137.76 79.10 to 95.10
+8      179.76   87.10    VSS    171.76 to 187.76 79.10 to 95.10
 ====== ======== ======== ====== ================ ================
 
 8.2 Feed points
@@ -287,8 +313,9 @@ Bump   x (um)   y (um)   Net    Pad x (um)       Pad y (um)
 Each bump feeds the M9 straps of its net under its pad. The feed points are
 listed by ``make power-sources`` (``scripts/bump_sources.py``) and stand in the
 sign-off configuration, where IR analysis holds them at the ideal supply. The
-script gives the same 45 points for each net on build/flow2/final as the
-configuration holds. They lie on the straps of the following table, five
+configuration holds the points that the script gave on the power grid of run
+r15_tracker, and the script gives the same 45 points for each net on
+build/flow/final. They lie on the straps of the following table, five
 to a strap, at y = 30.7, 33.9, 37.1, 40.3 and 43.5 um under the lower row and at
 y = 80.7, 83.9, 87.1, 90.3 and 93.5 um under the upper row.
 
@@ -296,47 +323,47 @@ y = 80.7, 83.9, 87.1, 90.3 and 93.5 um under the upper row.
 Bump   Net    M9 straps, x (um)           Points
 ====== ====== =========================== ======
 1      VSS    27.080, 35.080              10
-2      VDD    71.834, 79.080, 87.034      15
+2      VDD    71.820, 79.080, 87.020      15
 3      VSS    123.080, 131.080            10
 4      VDD    175.080, 183.080            10
 5      VDD    23.080, 31.080              10
 6      VSS    75.080, 83.080              10
 7      VDD    127.080, 135.080            10
-8      VSS    171.834, 179.080, 187.034   15
+8      VSS    171.820, 179.080, 187.020   15
 ====== ====== =========================== ======
 
 8.3 Power
 ---------
 
 The power of the block under the power virus is given in the following table.
-Run 10 computed it at TT, 0.7 V, from the activity of the bench run
+Run 11 computed it at TT, 0.7 V, from the activity of the bench run
 ``test=workload`` between 2,853.05 and 5,682.05 ns (3,000 cycles). In that
 window every lane stores whole lines to its own bank with alternating addresses
 and data, so the stores hit and each bank takes one every two cycles. Every
 256th store of lane 0 misses with a dirty victim, so a fill and a writeback run
-as well. The stores reached 1.985 per cycle (*p01 Power virus and IR drop,
-round 5*, Section 2). The macros have no characterized power. Their share rests
-on the specification's estimates of 2.0 mW for each fakeram_256x64 and 1.2 mW
-for each fakeram7_128x64, and the whole figure is an estimate.
+as well. The stores reached 1.985 per cycle in the bench run of run 11. The
+macros have no characterized power. Their share rests on the specification's
+estimates of 2.0 mW for each fakeram_256x64 and 1.2 mW for each
+fakeram7_128x64, and the whole figure is an estimate.
 
 =============================== ===========
 Group                           Power (mW)
 =============================== ===========
-Clock network                   5.63
-Sequential cells                9.41
-Combinational cells             12.19
-Macros                          13.07
-Total                           40.30
+Clock network                   5.51
+Sequential cells                9.43
+Combinational cells             12.04
+Macros                          13.06
+Total                           40.04
 =============================== ===========
 
-Leakage is 0.07 mW of the total. At 0.7 V the total is about 58 mA on each
-rail. Run 10 measured power in the virus window only.
+Leakage is 0.09 mW of the total. At 0.7 V the total is about 57 mA on each
+rail. Run 11 measured power in the virus window only.
 
 The steady functional phase of the same bench run, one CLOAD and three LOADs
 per cycle to four banks over 1,000 cycles from 1,615.83 to 2,558.83 ns, draws
 more than the virus. It was measured at 42.22 mW on the final database of round
-5 of the routed ECO (build/eco5/final), not on build/flow2. On that database it
-stood 4.5% above the virus power of 40.39 mW (*p01 Power virus and IR drop,
+5 of the routed ECO (build/eco5/final), and not on build/flow. On that database
+it stood 4.5% above the virus power of 40.39 mW (*p01 Power virus and IR drop,
 round 5*, Section 3). It holds no clearing write and so is not the virus, but
 it lies within the factor of 1.25 that the IR limit of Section 8.4 applies to
 the virus power.
@@ -344,7 +371,7 @@ the virus power.
 8.4 IR drop
 -----------
 
-The static IR drop of run 10 at the virus power of Section 8.3 is given in the
+The static IR drop of run 11 at the virus power of Section 8.3 is given in the
 following table, with the worst node of each rail from the grid solver's
 reports of that run. It holds the supply ideal at the 45 feed points of each
 net. The drop of the bumps, the package and the chip's own grid adds to it. The
@@ -354,18 +381,18 @@ power itself, since static drop is linear in current.
 ===== ========= ========= ========================= ================================
 Rail  Drop (mV) Drop (%)  At 1.25 times power (%)   Worst place
 ===== ========= ========= ========================= ================================
-VDD   9.54      1.36      1.70                      clkbuf_quadrant_se at
-                                                    (134.676, 40.230) um
-VSS   11.39     1.63      2.03                      clkbuf_macro_0 at
-                                                    (179.172, 42.660) um
+VDD   10.04     1.43      1.79                      clkbuf_quadrant_se at
+                                                    (134.622, 44.010) um
+VSS   11.94     1.71      2.13                      clkbuf_macro_0 at
+                                                    (179.118, 42.660) um
 ===== ========= ========= ========================= ================================
 
-The column at 1.25 times the power is scaled from the drop of run 10. The
+The column at 1.25 times the power is scaled from the drop of run 11. The
 steady state of Section 8.3 was judged only on round 5's database, where its
 worst rail (VSS) dropped by 1.61%, or 2.01% at 1.25 times its power. The maps
-of both rails in doc/figures/ir_vdd.png and doc/figures/ir_vss.png are those of
-the virus on round 5's database (*p01 Power virus and IR drop, round 5*,
-Section 4) and have not been drawn from run 10.
+of both rails in doc/figures/ir_vdd.png and doc/figures/ir_vss.png are drawn
+from run 11 by ``make ir-picture``, and doc/figures/ir_vdd.txt and ir_vss.txt
+beside them give the worst node of every 25 um square.
 
 9 Test access
 =============
@@ -456,7 +483,7 @@ reads 1.
 
 Scan is full, in eight chains stitched by location after placement. Their
 lengths in the final database are given in the following table, from
-``make check-scan-final`` (``scripts/check_scan.py``) on build/flow2, which
+``make check-scan-final`` (``scripts/check_scan.py``) on build/flow, which
 traced the chains through the database and passed. The polarity is that of
 ``scan_out`` against the bit shifted in. Chain 7 holds 1,169 flip-flops on
 ``clk``, a lockup latch on ``clk`` (DLLx1) and then the 48 scanned flip-flops of
@@ -491,18 +518,19 @@ Outside scan each ``scan_out`` carries the last flip-flop of its chain and
 toggles with traffic, and the chip must ignore it. A shift simulation of the
 final netlist (``make scan-shift-final``, ``scripts/scan_shift.py``) shifted a
 pattern of 96 bits through every chain with ``rst_n`` held at 1 and passed on
-build/flow2. The log of both checks is build/flow2/check_scan.log. The project
-has no ATPG patterns, and capture is timed only in the shift mode at 10 ns.
+build/flow, with none of the eight chains failing. Both checks ran after run 11
+as part of ``make signoff``. The project has no ATPG patterns, and capture is
+timed only in the shift mode at 10 ns.
 
 10 Hand-off views
 =================
 
 The chip receives the views of the following table. ``make handoff`` builds
-them all from the final database into the folder beside it, build/flow2/handoff
-for the present one, and ``make handoff-commit`` copies the abstract, the timing models and the SDC
-into handoff/. Those in handoff/ were built from build/flow2/final, and the
-``rebuilt`` group of run 10 found all seven equal to the views beside that
-database.
+them all from the final database into the folder beside it, build/flow/handoff
+for the present one, and ``make handoff-commit`` copies the abstract, the timing
+models and the SDC into handoff/. Those in handoff/ were built from
+build/flow/final (commit 57f26b9), and the ``rebuilt`` group of run 11 found all
+seven equal to the views in build/flow/handoff.
 
 =========================== =============================================== ==========
 File                        Contents                                        handoff/
@@ -521,7 +549,7 @@ dundeen_cbc.v               Verilog netlist with the scan chains and the    no
                             ECO cells, without fillers, taps and decaps
 dundeen_cbc_physical.v      Verilog netlist with every cell and the         no
                             supplies
-dundeen_cbc_SS.spef,        SPEF of the routed parasitics, 79,300 nets, one no
+dundeen_cbc_SS.spef,        SPEF of the routed parasitics, 78,619 nets, one no
 dundeen_cbc_TT.spef,        extraction for all three corners, since the kit
 dundeen_cbc_FF.spef         has one set of rules
 =========================== =============================================== ==========
@@ -542,9 +570,9 @@ load (5 fF). Each output has a late and an early clock-to-output arc, labelled
 by ``sdf_cond``, for setup and for hold. The arc of ``rst_n`` is valid only
 while the chip keeps the port's ``set_max_delay -ignore_clock_latency`` and
 ``set_false_path -hold``. Timed in this way, ``make check-timing-model`` on
-build/flow2 found the setup and hold slack of every port within 0.003 ps of the
+build/flow found the setup and hold slack of every port within 0.002 ps of the
 flat analysis at SS, TT and FF, against a tolerance of 1 ps. Only func has a
 timing model.
 
-The IR-drop maps of Section 8.4 go with the views, but they are still those of
-round 5's database.
+The IR-drop maps of Section 8.4, drawn from run 11 on the same database, go
+with the views.
