@@ -7,10 +7,12 @@ Dundeen-CBC release notes
 
 Version 1.0 is the first commit at which a clean ``make signoff`` and
 ``signoff run --release`` both pass and ``make handoff`` has built the views
-below. It is not cut yet. The database of the last sign-off run (run 10 of the
-sign-off runs, build/flow2) failed one check, clock slew at TT on one leaf. The
-first chain from an empty build folder (run r14_clean, commit e4abd29, continued
-at af4f52f, 9beddf3, 1392f5f and bd19f7c) has not yet reached a final database.
+below. It is not cut yet. The final database of run r15_tracker passed the
+whole sign-off run (run 11 of the sign-off runs) and the run with the release
+bars (run 12, every figure within the record), but it was built by several
+runs of the routed ECO stage on one build folder, not by one ``make signoff``
+from an empty one. That run, at commit 2cb298b, was started into a build
+folder of its own and had not ended when these notes were written.
 
 2 Hand-off views
 ================
@@ -36,43 +38,33 @@ dundeen_cbc_SS.spef, _TT, _FF  OpenRCX extraction with the kit's rules
 3 Figures
 =========
 
-The figures of the present database are given in the following table, with the
-run that measured each.
+The figures of the present database, the final database of run r15_tracker,
+are given in the following table with the run that measured each.
 
 ================================  ==========================  ====================
 Figure                            Value                       Run
 ================================  ==========================  ====================
-Setup, worst (SS)                 +3.4 ps                     s01_signoff run 10
-Hold, worst (FF)                  +10.1 ps                    s01_signoff run 10
-Clock insertion and skew (SS)     328.2 ps and 47.0 ps        check_clock,
-                                                              build/flow2
-Clock slew at the sinks (TT)      62.3 ps on 6 pins, limit    s01_signoff run 10
-                                  60 ps
-Port skew                         22.2 ps                     s01_signoff run 10
-IR drop, worst rail               1.63% (11.39 mV)            s01_signoff run 10
-Power in the virus window         40.3 mW                     s01_signoff run 10
-Virus store rate                  1.985 per cycle             s01_signoff run 10
-Placed cells, utilization         77,878, 57.2%               s01_signoff run 10
-Timing models against flat        within 0.003 ps             check-timing-model,
-port slacks                                                   build/flow2
+Setup, worst (SS)                 +7.1 ps                     s01_signoff run 11
+Hold, worst (FF)                  +10.6 ps                    s01_signoff run 11
+Clock insertion and skew (SS)     317.0 ps and 35.8 ps        check-clock,
+                                                              s01_signoff run 11
+Clock slew at the sinks (TT)      45.3 ps, limit 60 ps        s01_signoff run 11
+Port skew                         18.9 ps (shift), 16.2 ps    s01_signoff run 11
+                                  (func)
+IR drop, worst rail               1.71% (11.9 mV)             s01_signoff run 11
+Power in the virus window         40.0 mW                     s01_signoff run 11
+Virus store rate                  1.985 per cycle             s01_signoff run 11
+Placed cells, utilization         77,297, 57.1%               s01_signoff run 11
+Timing models against flat        within 0.002 ps             check-timing-model,
+port slacks                                                   run r15_tracker
 ================================  ==========================  ====================
 
 4 Open items
 ============
 
-- Clock slew at TT on one leaf of 32 registers, 62.3 ps against 60 ps. The
-  global routing stage now splits every leaf over 50 ps at SS, and after
-  detailed routing of the clean chain the slowest leaf is 47.2 ps at SS with
-  the flow's extraction; sign-off has not judged such a database yet.
-- No clean ``make signoff`` has run to its end. The routed ECO's router stops
-  with ``DRT-1231`` on scan pins of SDFHx1 registers that a round did not edit
-  (finding C8 of the design review); rounds that routed every net again did
-  not settle, each putting other pins over the slew limit, and once left 230
-  violations that no pass mended. Since commit bd19f7c every round routes the
-  nets of SDFH D, SE and SI pins again; at that commit the routed ECO met
-  its targets in round 2 (setup +5.12 ps at SS, hold +6.00 ps at FF, no slew
-  or capacitance miss), but sign-off has not judged that database yet. No
-  ``--release`` run has been made on a database of the present clock tree.
+- The clean ``make signoff`` that version 1.0 needs (section 1).
+- The setup margin at SS is 7.1 ps, on the tag-table port's address registers
+  (finding C9 of the design review).
 - The router's read-back markers and DRT-1231 are not understood (findings C5
-  and C8 of the design review). DRT-1231 comes on the route stage's database
-  with no edit; no small case shows it.
+  and C8 of the design review). No routed round of run r15_tracker met the
+  error; no small case shows it.

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Run s01_signoff: the whole sign-off runs
-=======================================
+========================================
 
 1 Runs
 ======
@@ -32,9 +32,13 @@ Run    Database                              Verdict
        and Vt swaps), build/eco5
 9      round 5 again, with --release         PASS, 29 passed (record
                                              included)
-10     the tree of run r13_clock after three FAIL, 29 passed, clocks (clock
-       rounds of the chain's routed ECO,     slew at TT) failed
-       build/flow2
+10     the tree of run r13_clock after       FAIL, 29 passed, clocks (clock
+       three rounds of the chain's routed    slew at TT) failed
+       ECO, build/flow2
+11     run r15_tracker, the chain rebuilt    PASS, 30 passed
+       after the tracker change, build/flow
+12     run 11's database again, with         PASS, 31 passed (record
+       --release                             included)
 =====  ====================================  ====================================
 
 Runs 4 to 7 ran as ``make eco-signoff``, ``make eco2-signoff`` and
@@ -361,3 +365,76 @@ virus window 40.30 mW (13.07 mW of it in the macros), 77,878 placed cells,
 utilization 57.2%, 562.2 mm of wire, no router violation. The run wrote its 20
 figures to runs/signoff.csv although it failed; that file is left for the next
 run to write again.
+
+12 Run 11
+=========
+
+Run 11 judged the final database of run r15_tracker, the chain rebuilt from
+synthesis after the tracker change (stages up to detailed routing at commit
+1f3c44e, the routed ECO of commit adb55d0, hand-off views of commit 57f26b9).
+``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` at
+commit 2d4a66e found every stage up to date by its key, ran
+``signoff run signoff/dundeen_cbc.toml -D final=build/flow/final --out
+build/signoff/dundeen_cbc -j 12 --record`` in 18 minutes, and then
+check-clock, check-scan-final and scan-shift-final, 22.5 minutes in all, with
+exit status 0:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 368 s
+   PASS  clocks       24 of 24 items passed, 1087 s
+   SIGNOFF PASS dundeen_cbc: 30 passed; not applicable: frozen, antenna, levels, record
+   check_clock: PASS (0 failures)
+   check_scan: PASS (0 failures)
+   scan shift: PASS (0 of 8 chains failed)
+
+Before the run the clock slew row was taken out of signoff/pending, since a run
+of the clocks group alone on the same database read 45.25 ps at TT; the file
+held no other row and was removed.
+
+The worst paths of each mode, from the run's slack items, are:
+
+.. code-block:: text
+
+   func  SS setup    +7.1 ps  _122529_/QN to u_tt_port.tt_req_addr[51]_reg/D
+   func  FF hold    +10.6 ps  u_bank2.dirty_set[20]_reg/QN to u_bank2.x_slot[1][34]_reg/SI
+   mbist SS setup    +7.1 ps  _122529_/QN to u_tt_port.tt_req_addr[51]_reg/D
+   mbist FF hold    +10.6 ps  u_bank2.dirty_set[20]_reg/QN to u_bank2.x_slot[1][34]_reg/SI
+   shift SS setup +4571.7 ps  scan_en to u_port0.skid_data[0][32]_reg/SE
+   shift FF hold    +10.6 ps  u_bank2.dirty_set[20]_reg/QN to u_bank2.x_slot[1][34]_reg/SI
+
+The flow's figures of the same database stand beside sign-off's in the
+following table.
+
+================================  ===================  ===================
+Figure                            Flow                 Sign-off run 11
+================================  ===================  ===================
+Setup, worst, SS                  +7.14 ps (round 2)   +7.139 ps
+Hold, worst, FF                   +10.60 ps (round 2)  +10.60 ps
+Clock skew, SS                    35.8 ps (every       35.0 ps (its own
+                                  sink)                reading)
+Clock latency, mean at SS         298.6 ps (every      291.5 ps (registers)
+                                  sink)
+================================  ===================  ===================
+
+The other figures: clock slew 45.25 ps at TT (0 of 9,765 pins over 60 ps),
+port skew 16.2 ps at SS in func and 18.9 ps in shift, IR drop 1.43% (10.0 mV)
+on VDD and 1.71% (11.9 mV) on VSS, power in the virus window 40.04 mW
+(13.06 mW of it in the macros), 68,047 synthesized and 77,297 placed cells,
+utilization 57.1%, 547.8 mm of wire, no router violation, mutants 29 of 30
+and 20 of 20, coverage 98.9% of lines and 95.1% of branches.
+
+13 Run 12
+=========
+
+A second whole run on the same database and GDS with the release bars,
+``signoff run signoff/dundeen_cbc.toml -D final=build/flow/final --out
+build/signoff/release -j 12 --release`` at commit 2cb298b, took 21 minutes
+while the chain of a clean ``make signoff`` ran beside it. It compared its
+figures with runs/signoff.csv, which run 11 wrote:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dundeen_cbc: 31 passed; not applicable: frozen, antenna, levels

@@ -58,6 +58,9 @@ Closed:
   out of the next cycle's lookup), with the testbench, coverage and mutants in
   CI, five faults of this design that the bench must catch (signoff's faults
   group), a four-state Icarus run, and the tracker run at depths 16 and 48.
+  The tracker change was taken in by a new run from synthesis (run
+  r15_tracker), not as an ECO on the routed database, so no ECO script or
+  patch of it exists.
 - The clock tree built from the floorplan (run r13_clock): trunk on M7 and M6,
   quadrant buffers, leaves bounded in size and span, macro clock pins balanced
   with every branch, slow leaves split after global routing.
@@ -65,7 +68,9 @@ Closed:
   the tree on with the sign-off's extraction, and the routed ECO as a stage that
   repeats until its targets hold (runs r12_flow and r15_tracker).
 - Sign-off: `make signoff` on the chain of run r15_tracker gave SIGNOFF PASS
-  (run 11 of runs/s01_signoff.rst), and signoff/pending holds no row.
+  (run 11 of runs/s01_signoff.rst), a second run on the same database with the
+  release bars passed with every figure within the record (run 12), and
+  signoff/pending holds no row.
 - Hand-off views (`make handoff`): GDS, LEF abstract, timing models at SS, TT and
   FF, both netlists, SPEF and a self-contained SDC per mode; the abstract, models
   and SDC in handoff/ are those of run r15_tracker, and run 11 found them equal
@@ -82,7 +87,9 @@ Open:
   whole `make signoff` that judged it 22.5. A clean `make signoff` at the
   present commit would rebuild the same stages by their keys, about 2 hours on
   twelve threads by the sum of these times, but has not been run from an empty
-  build folder.
+  build folder. Such a run at commit 2cb298b was started into a build folder of
+  its own and had not ended when this was written. Release 1.0 waits for it
+  (doc/release_notes.rst).
 - The setup margin at SS is 7.1 ps, on the tag-table address registers, whose
   D inputs lie 90 um from their logic (finding C9).
 - The router's DRT-1231 and read-back markers are not understood (findings C5
