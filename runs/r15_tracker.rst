@@ -186,3 +186,9 @@ stage times sum to about 2 hours on twelve threads (39 minutes to detailed
 routing, 41 for the last run of the routed ECO, 16 for the final stage, views
 and corners, 22.5 for the sign-off run and the own checks). The repeater of
 commit aafc1d9 was judged on one round only.
+
+A clean ``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=8`` at commit 2cb298b was
+started at 01:07 UTC on 2026-12-23 in a new clone with an empty build folder.
+Up to global routing it gave the same figures as this run (one leaf split at
+50.2 ps, slowest leaf clknet_leaf_436 at 57.0 ps, setup +10.02 ps and hold
++14.97 ps after the stage's repair). Its end is not in this record.
