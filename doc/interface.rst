@@ -358,7 +358,7 @@ IR code    Register       Bits   Reset or capture       Meaning
 Fail bits 3:0 belong to the word macros of banks 0 to 3 and fail bits 7:4 to their
 directory macros. The fail bits read 0 while done reads 0. Done is set at the end of
 a run and held until the start level falls, for one core cycle when the level
-fell during the run. MBIST starts on a rise of the start level that the core sees
+is low at the end of the run. MBIST starts on a rise of the start level that the core sees
 after its own reset. A rise during a run is ignored, and a rise after the core has
 set done starts a new run. MBIST_CTRL is cleared by ``trst_n`` and in the
 Test-Logic-Reset state, however that state is reached. ``tdo`` is 0 outside the
