@@ -1111,6 +1111,15 @@ module dundeen_cbc_tb;
     end
     if (f.req.op == OP_CFG) begin
       last_cfg_cycle = cycle;
+      // A configuration packet on port 0 leaves only after every request
+      // accepted in an earlier cycle, on any port, has left the block; those
+      // accepted in its own cycle on ports 1 to 3 count as later.
+      if (f.port == 0)
+        foreach (flight[other])
+          if (other != id && !flight[other].taken && flight[other].accept_edge < f.accept_edge)
+            error($sformatf("chk%0d presented CFG %0h (accepted at edge %0d) before %s %0h of port %0d (accepted at edge %0d) left the block",
+                            b, id, f.accept_edge, op_name(flight[other].req.op), other, flight[other].port,
+                            flight[other].accept_edge));
       if (f.cause == CAUSE_NONE && f.req.addr[7:0] == REG_ERR_CLEAR) begin
         err_target       = 0;
         err_target_cycle = cycle + 3;
