@@ -211,6 +211,7 @@ module dundeen_cbc_tb;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
   localparam int READY_ON_VALID = 3;
+  localparam int READY_NEVER   = 4;
 
   localparam int GEN_OFF      = 0;
   localparam int GEN_RANDOM   = 1;
@@ -290,6 +291,8 @@ module dundeen_cbc_tb;
   bit          explicit_tag   [256];
   int unsigned last_accept_cycle = 0;
   int unsigned last_cfg_cycle    = 0;
+  int unsigned fence_edges [$];
+  int unsigned accepted_at [256];
 
   // Checked-request ports
   bit          chk_pending  [4];
@@ -823,6 +826,8 @@ module dundeen_cbc_tb;
   function automatic bit ready_next(int index, int mode, int percent);
     if (mode == READY_ALWAYS)
       return 1'b1;
+    if (mode == READY_NEVER)
+      return 1'b0;
     if (mode == READY_RANDOM)
       return chance(percent);
     if (mode == READY_ON_VALID)
@@ -974,12 +979,15 @@ module dundeen_cbc_tb;
       if (r.addr[7:0] != REG_ERR_CLEAR)
         flush_edges.push_back(cycle + 1);
     end
+    if (r.op == OP_CFG && p == 0)
+      fence_edges.push_back(cycle + 1);
 
     f             = '{default: '0};
     f.req         = r;
     f.port        = p;
     f.bank        = int'(r.addr[11:10]);
     f.accept_edge = cycle + 1;
+    accepted_at[int'(r.id)] = cycle + 1;
     f.in_window   = in_window(cfg, r.addr);
     f.lookup      = cause == CAUSE_NONE && f.in_window && (r.op == OP_CLOAD || r.op == OP_STORE);
     if (f.lookup && parity_sets[r.addr[18:12]])
@@ -1020,6 +1028,47 @@ module dundeen_cbc_tb;
       if (line_of(flight[id].req.addr) == line && mask[flight[id].req.addr[5:4]] && chance(reorder_pct))
         rsp_queue[n].wait_id = int'(store_id);
     end
+  endfunction
+
+  // A CFG accepted on port 0 takes effect after every request accepted at an
+  // earlier edge, on any port, has left the block, and before any request
+  // accepted at its edge or later is checked. Requests of ports 1 to 3 at its
+  // own edge count as later. So no completion, the CFG's own included, may be
+  // offered while a request accepted before the latest CFG edge at or before
+  // its own accepting edge has not been taken. That it was checked under the
+  // packet's new values is judged by its cause and lookup, which accept() took
+  // from the configuration at its edge, after the CFG of port 0 at that edge.
+  function automatic void fence_check(int b, int id);
+    int unsigned own;
+    int unsigned oldest;
+    int unsigned fence_at;
+    bit          bound;
+
+    if (fence_edges.size() == 0)
+      return;
+    own = flight[id].accept_edge;
+    // An edge before which every request has been taken binds no later one.
+    oldest = own;
+    foreach (flight[other])
+      if (!flight[other].taken && flight[other].accept_edge < oldest)
+        oldest = flight[other].accept_edge;
+    while (fence_edges.size() != 0 && fence_edges[0] <= oldest)
+      void'(fence_edges.pop_front());
+
+    bound = 1'b0;
+    fence_at = 0;
+    foreach (fence_edges[n])
+      if (fence_edges[n] <= own) begin
+        bound = 1'b1;
+        fence_at = fence_edges[n];
+      end
+    if (!bound)
+      return;
+    foreach (flight[other])
+      if (other != id && !flight[other].taken && flight[other].accept_edge < fence_at)
+        error($sformatf("chk%0d presented %s %0h of port %0d (accepted at edge %0d) before %s %0h of port %0d (accepted at edge %0d, before the CFG of edge %0d) left the block",
+                        b, op_name(flight[id].req.op), id, flight[id].port, own, op_name(flight[other].req.op),
+                        other, flight[other].port, flight[other].accept_edge, fence_at));
   endfunction
 
   function automatic void chk_new(int b);
@@ -1109,17 +1158,9 @@ module dundeen_cbc_tb;
       else if (err_state == 0)
         err_state = 2;
     end
+    fence_check(b, id);
     if (f.req.op == OP_CFG) begin
       last_cfg_cycle = cycle;
-      // A configuration packet on port 0 leaves only after every request
-      // accepted in an earlier cycle, on any port, has left the block; those
-      // accepted in its own cycle on ports 1 to 3 count as later.
-      if (f.port == 0)
-        foreach (flight[other])
-          if (other != id && !flight[other].taken && flight[other].accept_edge < f.accept_edge)
-            error($sformatf("chk%0d presented CFG %0h (accepted at edge %0d) before %s %0h of port %0d (accepted at edge %0d) left the block",
-                            b, id, f.accept_edge, op_name(flight[other].req.op), other, flight[other].port,
-                            flight[other].accept_edge));
       if (f.cause == CAUSE_NONE && f.req.addr[7:0] == REG_ERR_CLEAR) begin
         err_target       = 0;
         err_target_cycle = cycle + 3;
@@ -1731,6 +1772,7 @@ module dundeen_cbc_tb;
       for (int b = 0; b < 4; b++)
         order_q[p][b].delete();
     chk_pending = '{default: 1'b0};
+    fence_edges.delete();
     entries.delete();
     tag_due.delete();
     foreach (fills[n])
@@ -3030,6 +3072,13 @@ module dundeen_cbc_tb;
     bit [51:0] granule_addr;
     bit [51:0] alternate_base;
 
+    fence_cases();
+    flush_and_check("after the fence cases");
+    core_reset(10);
+    stale_release = 1'b1;
+    wait_quiet();
+    stale_release = 1'b0;
+
     set_ready_all(READY_RANDOM, 85);
     rsp_delay_min = 0;
     rsp_delay_max = 20;
@@ -3103,6 +3152,77 @@ module dundeen_cbc_tb;
     set_ready_all(READY_ALWAYS);
     wait_quiet();
     flush_and_check("with the second table base");
+  endtask
+
+  // Requests of ports 1 to 3 accepted at the edge of a CFG that opens the
+  // window, with their skid buffers empty, must be checked under the open
+  // window: STOREs with every store-tag flag, which a closed window poisons
+  // with TAGS, and a CLOAD, which only an open window looks up. Then a FLUSH
+  // is accepted while an earlier LOAD waits on a stalled chk3, with requests of
+  // ports 1 to 3 at its edge, which must not be offered before the LOAD is taken.
+  task automatic fence_cases();
+    int ids [4];
+    int held;
+    int n;
+
+    set_ready_all(READY_ALWAYS);
+    for (int opening = 0; opening < 2; opening++) begin
+      core_reset(10);
+      stale_release = 1'b1;
+      wait_quiet();
+      stale_release = 1'b0;
+      rebuild_tag_table(TT_BASE);
+      if (opening == 0)
+        write_config(REG_TT_BASE, {12'h000, TT_BASE});
+      else
+        write_config(REG_WINDOW, {60'h0, REGION});
+      wait_quiet();
+      if (window_open(cfg))
+        error("fence case: the window is open before its second register is written");
+
+      // every port idle, so the four requests are offered and accepted together
+      ids[0] = try_send(0, (opening == 0) ? cfg_write(REG_WINDOW, {60'h0, REGION})
+                                         : cfg_write(REG_TT_BASE, {12'h000, TT_BASE}));
+      ids[1] = try_send(1, cload(address(REGION, 29'h51 + 29'(opening), 7'h21, 2'd1, 4'h3, 6'h20)));
+      ids[2] = try_send(2, store(address(REGION, 29'h53 + 29'(opening), 7'h22, 2'd2, 4'h5, 6'h00), 6'd63, 4'b1111));
+      ids[3] = try_send(3, store(address(REGION, 29'h55 + 29'(opening), 7'h23, 2'd3, 4'h7, 6'h00), 6'd63, 4'b1111));
+      for (int p = 0; p < 4; p++)
+        wait_done(ids[p]);
+      wait_quiet();
+      for (int p = 1; p < 4; p++)
+        if (accepted_at[ids[p]] != accepted_at[ids[0]])
+          error($sformatf("fence case %0d: port %0d accepted at edge %0d, the CFG at edge %0d",
+                          opening, p, accepted_at[ids[p]], accepted_at[ids[0]]));
+      if (!window_open(cfg))
+        error($sformatf("fence case %0d: the window did not open in the bench model", opening));
+    end
+
+    // a FLUSH behind a LOAD held on chk3
+    ready_mode[3] = READY_NEVER;
+    held = try_send(3, load(address(REGION, 29'h57, 7'h24, 2'd3, 4'h1, 6'h00), 6'd7));
+    n = 0;
+    while (!is_seen(held) && n < 100) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!is_seen(held))
+      error("fence case 2: the earlier LOAD was not offered on chk3");
+    ids[0] = try_send(0, cfg_write(REG_FLUSH, 64'h0));
+    ids[1] = try_send(1, load(address(REGION, 29'h58, 7'h25, 2'd1, 4'h2, 6'h00), 6'd7));
+    ids[2] = try_send(2, store(address(REGION, 29'h59, 7'h26, 2'd2, 4'h4, 6'h00), 6'd63, 4'b1111));
+    ids[3] = try_send(3, load(address(REGION, 29'h5a, 7'h27, 2'd0, 4'h6, 6'h00), 6'd7));
+    wait_cycles(40);
+    if (is_taken(held) || !flight.exists(held))
+      error("fence case 2: the LOAD on the stalled chk3 was taken");
+    for (int p = 1; p < 4; p++)
+      if (accepted_at[ids[p]] != accepted_at[ids[0]])
+        error($sformatf("fence case 2: port %0d accepted at edge %0d, the FLUSH at edge %0d",
+                        p, accepted_at[ids[p]], accepted_at[ids[0]]));
+    ready_mode[3] = READY_ALWAYS;
+    for (int p = 0; p < 4; p++)
+      wait_done(ids[p]);
+    wait_done(held);
+    wait_quiet();
   endtask
 
   // ==========================================================================

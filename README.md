@@ -56,7 +56,7 @@ Closed:
   V1, H1 and H2 of the implementation review included) and model-checking record.
 - RTL at commit 1f3c44e (the tracker leaves an entry that a response has matched
   out of the next cycle's lookup), with the testbench, coverage and mutants in
-  CI, six faults of this design that the bench must catch (signoff's faults
+  CI, seven faults of this design that the bench must catch (signoff's faults
   group), a four-state Icarus run, and the tracker run at depths 16 and 48.
   The tracker change was taken in by a new run from synthesis (run
   r15_tracker), not as an ECO on the routed database, so no ECO script or
